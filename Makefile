@@ -28,10 +28,13 @@ early: place
 ci:
 	bash scripts/ci.sh
 
-# the whole sign-off: every stage to GDS, the command, then the project's own checks
+# the whole sign-off: every stage to GDS, the command, then the project's own
+# checks, which run whatever the command's verdict; the target fails if either does
 signoff: final
-	signoff run $(CONFIG) -j 8 --out build/signoff/quena_rcs
-	$(MAKE) --no-print-directory own-checks
+	@verdict=0; \
+	signoff run $(CONFIG) -j 8 --out build/signoff/quena_rcs || verdict=1; \
+	$(MAKE) --no-print-directory -k own-checks check-floorplan || verdict=1; \
+	exit $$verdict
 
 clean:
 	rm -rf build/flow build/signoff build/platform build/platform.txt

@@ -26,18 +26,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# The outline follows from the starting utilization at 1.2 wide to 1 high
-# until it is fixed from the first full pass. CORE_SIZE_UM (width and height)
-# then holds it.
-CORE_SIZE_UM ?=
-ifeq ($(strip $(CORE_SIZE_UM)),)
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.8333
-export CORE_MARGIN = 1.08
-else
-export CORE_AREA = $(shell echo $(CORE_SIZE_UM) | awk '{ print 1.08, 1.08, 1.08 + $$1, 1.08 + $$2 }')
-export DIE_AREA = $(shell echo $(CORE_SIZE_UM) | awk '{ print 0, 0, 2.16 + $$1, 2.16 + $$2 }')
-endif
+# The outline is frozen with the RTL: it is the one that a starting
+# utilization of 53% at 1.2 wide to 1 high gave at NUM_CLASSES = 3
+# (CORE_UTILIZATION = 53, CORE_ASPECT_RATIO = 0.8333, CORE_MARGIN = 1.08 in
+# run c3-grid; see doc/plan.rst, RTL freeze). Die 187.361 x 156.488 um.
+export DIE_AREA = 0 0 187.361 156.488
+export CORE_AREA = 1.08 1.08 186.246 155.25
 
 # scan flops, swapped in after the floorplan
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

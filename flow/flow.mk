@@ -16,7 +16,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: platform synth floorplan place placed-timing check-floorplan cts grt route gds eco final handoff ir-estimate picture picture-routed
+.PHONY: platform synth floorplan place placed-timing check-floorplan check-floorplan-cases cts grt route gds eco final handoff ir-estimate picture picture-routed
 
 # The copy keeps the kit's file times, so the script's own report marks when
 # it was built.
@@ -28,41 +28,73 @@ $(PLATFORM_COPY).txt: flow/stack/make_platform.py
 	mv $@.part $@
 	@cat $@
 
+# A stage restarts from the saved database before it when the content of one
+# of its own inputs has changed since it was built: each result keeps the
+# digest of the inputs it was built from in RESULT.inputs. ORFS then rebuilds
+# every later stage, since it follows the databases.
+digest = cat $(1) | sha256sum | cut -c1-32
+
+define restart_if_changed
+@mkdir -p $(FLOW_RESULTS); digest=$$($(call digest,$(2))); \
+if [ -e $(FLOW_RESULTS)/$(1) ] && [ "$$digest" != "$$(cat $(FLOW_RESULTS)/$(1).inputs 2>/dev/null)" ]; then \
+  echo "inputs of $(1) changed: the stage is built again"; rm -f $(FLOW_RESULTS)/$(1); \
+fi
+endef
+
+define record_inputs
+@$(call digest,$(2)) > $(FLOW_RESULTS)/$(1).inputs
+endef
+
+FLOORPLAN_INPUTS := flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable.tcl
+CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/scan_hold.tcl constraints/func.sdc
+GRT_INPUTS := flow/fastroute.tcl
+
 synth: platform
 	$(ORFS) synth
 
 floorplan: synth
+	$(call restart_if_changed,2_1_floorplan.odb,$(FLOORPLAN_INPUTS))
 	$(ORFS) floorplan
+	$(call record_inputs,2_1_floorplan.odb,$(FLOORPLAN_INPUTS))
 
 place: floorplan
+	$(call restart_if_changed,3_1_place_gp_skip_io.odb,$(PLACE_INPUTS))
 	$(ORFS) place
+	$(call record_inputs,3_1_place_gp_skip_io.odb,$(PLACE_INPUTS))
 
 placed-timing: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=placed_timing
 	@cat $(FLOW_REPORTS)/placed_timing.txt
 
-check-floorplan:
-	FLOORPLAN_ODB=$(FLOW_RESULTS)/3_place.odb SCAN_CHAINS=$(firstword $(wildcard $(FLOW_RESULTS)/scan_chains_placed.tcl) $(FLOW_RESULTS)/scan_chains.tcl) FLOW_CONFIG=flow/config.mk \
+FLOORPLAN_CHECK = FLOORPLAN_ODB=$(FLOW_RESULTS)/3_place.odb SCAN_CHAINS=$(firstword $(wildcard $(FLOW_RESULTS)/scan_chains_placed.tcl) $(FLOW_RESULTS)/scan_chains.tcl) \
 	  openroad -no_init -exit $(CURDIR)/scripts/check_floorplan.tcl
 
-# A stage restarts from the saved database before it when that database or
-# one of the stage's own scripts is newer than its result. ORFS already
-# tracks the databases, so only the scripts are checked here.
-define stale
-@for input in $(2); do \
-  if [ -e $(FLOW_RESULTS)/$(1) ] && [ $$input -nt $(FLOW_RESULTS)/$(1) ]; then \
-    echo "$$input changed: $(1) is built again"; rm -f $(FLOW_RESULTS)/$(1); \
-  fi; \
-done
-endef
+check-floorplan:
+	FLOW_CONFIG=flow/config.mk $(FLOORPLAN_CHECK)
+
+# Each planted setting must make the floorplan check fail.
+FLOORPLAN_CASES := floorplan_top_layer_m8 floorplan_outline_moved
+
+check-floorplan-cases:
+	@mkdir -p build/checks/cases
+	@caught=0; for case in $(FLOORPLAN_CASES); do \
+	  FLOW_CONFIG="flow/config.mk tests/cases/$$case.mk" $(FLOORPLAN_CHECK) > build/checks/cases/$$case.log 2>&1; \
+	  grep '^FAIL' build/checks/cases/$$case.log; \
+	  if grep -q '^FLOORPLAN CHECK FAIL' build/checks/cases/$$case.log; then caught=$$((caught + 1)); fi; \
+	done; \
+	echo "floorplan check cases: $$caught of $(words $(FLOORPLAN_CASES)) caught"; \
+	[ $$caught -eq $(words $(FLOORPLAN_CASES)) ]
 
 cts: place
-	$(call stale,4_1_cts.odb,flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/scan_hold.tcl constraints/func.sdc)
+	$(call restart_if_changed,4_1_cts.odb,$(CTS_INPUTS))
 	$(ORFS) cts
+	$(call record_inputs,4_1_cts.odb,$(CTS_INPUTS))
 
 grt: cts
-	$(call stale,5_1_grt.odb,flow/fastroute.tcl)
+	$(call restart_if_changed,5_1_grt.odb,$(GRT_INPUTS))
 	$(ORFS) grt
+	$(call record_inputs,5_1_grt.odb,$(GRT_INPUTS))
 
 route: grt
 	$(ORFS) route
@@ -71,18 +103,21 @@ gds: route
 	$(ORFS) finish
 
 # The ECO runs on the routed database as a variant of its own, which ends
-# in the same final report and GDS.
+# in the same final report and GDS. It is run again when its script or the
+# routed database it starts from has changed.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/quena_rcs/eco
 ECO := $(ORFS) FLOW_VARIANT=eco
+ECO_INPUTS = flow/eco.tcl $(FLOW_RESULTS)/6_final.odb
 
 eco: gds
-	@if [ -e $(ECO_RESULTS)/6_1_fill.odb ] && [ $(ECO_RESULTS)/6_1_fill.odb -nt $(FLOW_RESULTS)/6_final.odb ] \
-	  && [ $(ECO_RESULTS)/6_1_fill.odb -nt flow/eco.tcl ]; then \
+	@mkdir -p $(ECO_RESULTS); digest=$$($(call digest,$(ECO_INPUTS))); \
+	if [ -e $(ECO_RESULTS)/6_final.gds ] && [ "$$digest" = "$$(cat $(ECO_RESULTS)/6_final.gds.inputs 2>/dev/null)" ]; then \
 	  echo "eco: up to date"; \
 	else \
-	  mkdir -p $(ECO_RESULTS) && \
+	  rm -f $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds.inputs && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DIR=$(ECO_RESULTS) && \
-	  $(ECO) do-6_report do-gds; \
+	  $(ECO) do-6_report do-gds && \
+	  echo $$digest > $(ECO_RESULTS)/6_final.gds.inputs; \
 	fi
 
 final: eco

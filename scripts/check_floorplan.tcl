@@ -40,8 +40,11 @@ proc setting {name} {
 }
 
 check {[setting MAX_ROUTING_LAYER] eq "M7"} "routing ends at M7 (MAX_ROUTING_LAYER [setting MAX_ROUTING_LAYER])"
-check {[setting CORE_UTILIZATION] == 53} "starting utilization 53% (CORE_UTILIZATION [setting CORE_UTILIZATION])"
-check {abs(1.0 / [setting CORE_ASPECT_RATIO] - 1.2) < 0.01} "outline setting 1.2 wide to 1 high (CORE_ASPECT_RATIO [setting CORE_ASPECT_RATIO])"
+# The frozen outline of doc/plan.rst (RTL freeze): 53% at 1.2 wide to 1 high.
+set frozen_die {0 0 187.361 156.488}
+set frozen_core {1.08 1.08 186.246 155.25}
+check {[setting DIE_AREA] eq $frozen_die} "die setting is the frozen outline ([setting DIE_AREA])"
+check {[setting CORE_AREA] eq $frozen_core} "core setting is the frozen outline ([setting CORE_AREA])"
 check {[setting HEAD_BAND_MIN_UM] >= 15 && [setting HEAD_BAND_MAX_UM] <= 20} \
   "head band setting within 15 to 20 um ([setting HEAD_BAND_MIN_UM] to [setting HEAD_BAND_MAX_UM])"
 check {[setting EDGE_CLEARANCE_UM] >= 14} "edge clearance setting at least 14 um ([setting EDGE_CLEARANCE_UM])"
@@ -79,6 +82,11 @@ lassign [box_um [$block getCoreArea]] core_left core_bottom core_right core_top
 set die_width [expr {$die_right - $die_left}]
 set die_height [expr {$die_top - $die_bottom}]
 check {abs($die_width / $die_height - 1.2) < 0.012} [format "outline %.2f x %.2f um, %.3f wide to 1 high" $die_width $die_height [expr {$die_width / $die_height}]]
+set frozen_ok 1
+foreach have [concat [box_um [$block getDieArea]] [box_um [$block getCoreArea]]] want [concat $frozen_die $frozen_core] {
+  if {abs($have - $want) > 0.0005} { set frozen_ok 0 }
+}
+check {$frozen_ok} [format "database outline is the frozen one, die area %.1f um2" [expr {$die_width * $die_height}]]
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -32,7 +32,7 @@ signoff run signoff/quena_rcs.toml --only lock,design,bench,coverage,mutants -j 
 function_job=$!
 
 stage flow make place NUM_CORES=8
-stage floorplan-check make check-floorplan
+stage floorplan-check make check-floorplan check-floorplan-cases
 stage early signoff run signoff/quena_rcs.toml --early build/flow/results/asap7/quena_rcs/base/3_place.odb \
   --out build/signoff/ci-early
 
