@@ -28,11 +28,12 @@ early: place
 ci:
 	bash scripts/ci.sh
 
-# the whole sign-off: every stage to GDS, the command, then the project's own
-# checks, which run whatever the command's verdict; the target fails if either does
-signoff: final
+# the whole sign-off: every stage to GDS and the hand-off views, the command,
+# then the project's own checks, which run whatever the command's verdict; the
+# target fails if either does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff: handoff
 	@verdict=0; \
-	signoff run $(CONFIG) -j 8 --out build/signoff/quena_rcs || verdict=1; \
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/quena_rcs || verdict=1; \
 	$(MAKE) --no-print-directory -k own-checks check-floorplan || verdict=1; \
 	exit $$verdict
 

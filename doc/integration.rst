@@ -90,5 +90,32 @@ order and inversion of every chain are written by the flow with the layout.
 Hand-off views
 --------------
 
-``make handoff`` writes the routed database, the GDS, the LEF abstract, a Liberty timing model for each
-corner, the netlist, the SPEF and the SDC of each mode under ``build/handoff``.
+``make handoff`` writes these under ``build/handoff``, from the ECO's final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+   * - ``quena_rcs.odb``
+     - routed database
+   * - ``quena_rcs.gds``
+     - layout with the standard cells merged in; the kit has no drawn layout for the SRAM macros, whose
+       cells stay empty
+   * - ``quena_rcs.lef``
+     - abstract, pins on M4, M5 and M7, obstructions over the occupied layers
+   * - ``quena_rcs_slow.lib``, ``quena_rcs_fast.lib``
+     - timing models at SS and FF, each written in a session with that corner alone, from ``func.sdc``
+       without its driving cells
+   * - ``quena_rcs.v``
+     - final netlist without physical-only cells
+   * - ``quena_rcs.spef``
+     - the flow's extracted parasitics
+   * - ``func.sdc``, ``shift.sdc``
+     - constraints of the two modes
+   * - ``make_platform.py``
+     - the stack set-up script, which cuts the installed platform to M7
+
+The abstract and the two timing models are also committed under ``handoff/``. The whole sign-off run
+rebuilds them and its ``rebuilt`` check holds the committed copies to the new ones. The timing models
+rest on the SRAMs' typical-only views, so their figures are estimates.

@@ -319,13 +319,45 @@ of its 64 bits.
 
 The design has one level, so no flat timing across a hierarchy is needed.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 5210533, the last change to ``rtl/`` and ``design.json``, with
+``NUM_CLASSES`` = 3. That change had its reason from a failing test: the testbench found idle slots while a
+front-panel descriptor waited, since one that arrived as the last buffer read landed became grantable
+two cycles late. Sign-off's ``size`` check counts 51,634 synthesized cells in it,
+9,578 of them registers.
+
+The outline is frozen with it. A starting utilization of 53% at 1.2 wide to 1 high gave, in run c3-grid
+(``runs/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 187.361
+     - 156.488
+     - 29,319.7
+   * - Core
+     - 185.166
+     - 154.170
+     - 28,547.0
+
+``flow/config.mk`` now gives these as ``DIE_AREA`` and ``CORE_AREA``, so the outline no longer follows
+the cell count, and ``scripts/check_floorplan.tcl`` fails when either differs. From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
+
 Floorplan
 ---------
 
 The outline is 1.2 wide to 1 high, sized for 53% starting utilization of the synthesized cells and the
 18 macros (8,333 um2). At C = 3 with the front-panel change of commit 5210533 the flow gives a core of
-185.17 x 154.17 um in a die of 187.36 x 156.49 um (run c3-grid in ``runs/``). The outline is fixed at RTL
-freeze from the first full pass.
+185.17 x 154.17 um in a die of 187.36 x 156.49 um (run c3-grid in ``runs/``). This outline is frozen
+with the RTL (see RTL freeze).
 
 .. list-table::
    :header-rows: 1
