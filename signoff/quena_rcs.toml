@@ -97,3 +97,16 @@ build = "python3 tests/cases/add_m8_shape.py build/flow/results/asap7/quena_rcs/
 command = "make check-top-layer"
 says = "check_top_layer: FAIL, 1 shapes above M7"
 needs = ["build/flow/results/asap7/quena_rcs/eco/6_final.gds"]
+
+# committed hand-off views, rebuilt by make handoff from the final layout
+[[rebuilt]]
+committed = "handoff/quena_rcs.lef"
+built = "build/handoff/quena_rcs.lef"
+
+[[rebuilt]]
+committed = "handoff/quena_rcs_slow.lib"
+built = "build/handoff/quena_rcs_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/quena_rcs_fast.lib"
+built = "build/handoff/quena_rcs_fast.lib"
