@@ -99,7 +99,8 @@ none, and the bench run or flow run that covers it. Bench runs are named by thei
    * - R13
      - 8,000 um2 of cells and 8,330 um2 of macros in 190 x 158 um is 54.4%, not 53%.
      - minor
-     - The estimate is 192 x 160 um, and the outline is fixed at RTL freeze from the first full pass.
+     - The estimate is 192 x 160 um. The outline was fixed at RTL freeze at 187.361 x 156.488 um
+       (``doc/plan.rst``, RTL freeze).
      - first full pass
 
 Second review

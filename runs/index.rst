@@ -100,3 +100,13 @@ leaves out the macros (8,333 um2), and utilization counts cells, taps and macros
      - 0 (deck, sampled windows)
      - 8,256
      - 58.6%
+   * - :doc:`clean checkout <2026-12-22-clean>`
+     - 8a7e6e2
+     - ``make signoff`` from an empty build, SIGNOFF PASS
+     - +18.9
+     - 0
+     - +4.0
+     - 0
+     - 0 (router), 0 (deck, sampled windows)
+     - 8,256
+     - 58.6%

@@ -10,17 +10,18 @@ macros.
 
 ![routed layout, M4 to M7](runs/2026-12-22-c3-slvt-routed.png)
 
-The whole sign-off run gives **SIGNOFF PASS** on the layout below, and the project's own checks pass on
-it. The run was made on databases built stage by stage; a single `make signoff` from a clean checkout has
-not yet been run, so the design is not yet handed off. The table gives each target with its measured figure and the run that made it. Unless a row says otherwise, the
-figures come from the whole sign-off run of the layout built from the RTL of commit 5210533 and the flow
-of commit ec563b8 (`runs/2026-12-22-signoff.rst`, section Run on the ECO layout).
+One `make signoff` from a clean checkout builds every stage to the ECO's GDS and gives **SIGNOFF PASS**;
+the project's own checks pass on the same layout. The table gives each target with its measured figure
+and the run that made it. Unless a row says otherwise, the figures come from `make signoff NUM_CORES=8`
+in an empty build folder at commit 8a7e6e2 (`runs/2026-12-22-clean.rst`), whose RTL is that of the
+freeze, commit 5210533. Commit 3ec2237 added the committed hand-off views; its `make signoff` on that
+build wrote them again and passed `rebuilt` as well, with the same figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Full sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, 5 not applicable | `runs/2026-12-22-signoff.rst` |
+| Full sign-off from a clean checkout, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 not applicable (31 and 3 with `rebuilt` at 3ec2237) | `runs/2026-12-22-clean.rst` |
 | Setup slack, every mode and corner, extracted, 5% OCV | 0 or better | +18.9 ps (`func`, SS) | same |
-| Hold slack, every mode and corner | 0 or better | +4.0 ps (FF) | same |
+| Hold slack, every mode and corner | 0 or better | +4.0 ps (FF), +18.3 ps (SS) | same |
 | Grants with every source backlogged | 1,000 in 1,000 cycles | 1,000 | bench `workload`, same run |
 | Front-panel latency, no recirculation contention | at most 6 cycles | 4 | bench `workload`, same run |
 | Testbench on RTL and netlists | all runs pass | bench 16 of 16, gatesim 24 of 24 | same |
@@ -37,20 +38,23 @@ of commit ec563b8 (`runs/2026-12-22-signoff.rst`, section Run on the ECO layout)
 | Cells | about 50,000 | 51,634 synthesized (C = 3) | same |
 
 Timing and power rest on the SRAMs' typical-only Liberty views and fixed array power, so they are
-estimates. The outline is 187.36 x 156.49 um (core 185.17 x 154.17 um) from 53% starting utilization;
-the RTL is not frozen yet.
+estimates. The RTL is frozen at commit 5210533 with `NUM_CLASSES` = 3 and 51,634 synthesized cells, and
+the outline with it: die 187.361 x 156.488 um (29,319.7 um2), core 185.166 x 154.170 um, the outline that
+53% starting utilization at 1.2 wide to 1 high gave (`doc/plan.rst`, RTL freeze).
 
 ## Closed and open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst`,
-`doc/integration.rst`), the reference model and its tests, the full-size RTL at `NUM_CLASSES` = 3, the
-testbench with its coverage and mutants, the stack set-up, the constraints of both modes, the flow to a
-routed GDS with its ECO, the whole sign-off run and the project's own checks on that layout.
+`doc/integration.rst`), the reference model and its tests, the full-size RTL at `NUM_CLASSES` = 3 and its
+freeze with the outline, the testbench with its coverage and mutants, the stack set-up, the constraints
+of both modes, the flow to a routed GDS with its ECO, the whole sign-off from a clean checkout with the
+project's own checks, and the hand-off views (`make handoff`; the abstract and timing models are also
+committed under `handoff/` and held to the rebuilt ones by sign-off).
 
-Open: the run was made on databases built stage by stage, not yet by one `make signoff` from a clean
-checkout; the RTL freeze with its fixed outline; the queue channels of 12.85 um that the 53% outline
-leaves, against about 14 um planned (`runs/2026-12-22-c3-place.rst`). The hand-off views have been
-written by `make handoff` but not checked against the layout.
+Open: the queue channels are 12.85 um, which is what the 53% outline leaves, against about 14 um planned
+(`runs/2026-12-22-c3-place.rst`). Timing, power and drop at the SRAMs rest on typical-only views and fixed
+array power, so they are estimates. The specification's limits file plans 100,000 cells where the
+requirements say about 50,000; the `size` check passes against either.
 
 ## Use
 
@@ -64,7 +68,8 @@ Python 3 with pytest and numpy.
 | `make test` | model tests and the bench under `signoff` |
 | `make place` | the stack set-up, synthesis, floorplan and placement under `build/flow` |
 | `make final` | every stage to the routed GDS and the ECO |
-| `make signoff` | `make final`, the full sign-off run and the project's own checks |
+| `make handoff` | `make final`, then the hand-off views under `build/handoff` |
+| `make signoff` | `make handoff`, the full sign-off run and the project's own checks with the floorplan check |
 | `make own-checks` | the project's own checks on the final outputs |
 
 `build/` holds every generated file and can be a link to a cache folder.
