@@ -110,3 +110,13 @@ leaves out the macros (8,333 um2), and utilization counts cells, taps and macros
      - 0 (router), 0 (deck, sampled windows)
      - 8,256
      - 58.6%
+   * - :doc:`second machine <2026-12-22-second-machine>`
+     - 75fa361
+     - ``make signoff`` from an empty build on a replaced machine, ``rebuilt`` failed
+     - +16.8
+     - 0
+     - +3.2
+     - 0
+     - 0 (router), 0 (deck, sampled windows)
+     - 8,256
+     - 58.6%

@@ -10,25 +10,29 @@ macros.
 
 ![routed layout, M4 to M7](runs/2026-12-22-c3-slvt-routed.png)
 
-One `make signoff` from a clean checkout builds every stage to the ECO's GDS and gives **SIGNOFF PASS**;
-the project's own checks pass on the same layout. The table gives each target with its measured figure
-and the run that made it. Unless a row says otherwise, the figures come from `make signoff NUM_CORES=8`
-in an empty build folder at commit 8a7e6e2 (`runs/2026-12-22-clean.rst`), whose RTL is that of the
-freeze, commit 5210533. Commit 3ec2237 added the committed hand-off views; its `make signoff` on that
-build wrote them again and passed `rebuilt` as well, with the same figures.
+One `make signoff` from a clean checkout builds every stage to the ECO's GDS, and on the machine that
+now builds the project it gives **SIGNOFF PASS** with the committed hand-off views written from that
+machine's layout; the project's own checks pass on the same layout. The table gives each target with its
+measured figure and the run that made it. Unless a row says otherwise, the figures come from
+`make signoff NUM_CORES=8` in an empty build folder at commit 75fa361 on the replaced machine
+(`runs/2026-12-22-second-machine.rst`), whose RTL is that of the freeze, commit 5210533. That run failed
+only `rebuilt`, because the committed timing models had come from the earlier machine's layout. They were
+written again from this build and committed, and `make signoff` on the same build then passed (see the
+first row). The earlier machine's clean-checkout run gave SIGNOFF PASS with slightly different figures
+(`runs/2026-12-22-clean.rst`): the flow repeats on one machine but its layout changes with the machine.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Full sign-off from a clean checkout, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 not applicable (31 and 3 with `rebuilt` at 3ec2237) | `runs/2026-12-22-clean.rst` |
-| Setup slack, every mode and corner, extracted, 5% OCV | 0 or better | +18.9 ps (`func`, SS) | same |
-| Hold slack, every mode and corner | 0 or better | +4.0 ps (FF), +18.3 ps (SS) | same |
+| Full sign-off from a clean checkout, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, 3 not applicable, with the views written again (the run itself: 30 pass, `rebuilt` failed) | `runs/2026-12-22-second-machine.rst` |
+| Setup slack, every mode and corner, extracted, 5% OCV | 0 or better | +16.8 ps (`func`, SS) | same |
+| Hold slack, every mode and corner | 0 or better | +3.2 ps (FF), +17.6 ps (SS) | same |
 | Grants with every source backlogged | 1,000 in 1,000 cycles | 1,000 | bench `workload`, same run |
 | Front-panel latency, no recirculation contention | at most 6 cycles | 4 | bench `workload`, same run |
 | Testbench on RTL and netlists | all runs pass | bench 16 of 16, gatesim 24 of 24 | same |
 | Line and branch coverage | 90% | 99.6% and 99.1% | same |
-| Mutants caught, all and control | 85% and 70% | 28 of 30 and 20 of 20 | same |
+| Mutants caught, all and control | 85% and 70% | 28 of 30 and 20 of 20 (the two survivors are taken as equivalent, see Open) | same |
 | Equivalence, netlist against RTL | proved | `equiv` 6 of 6, `rtl` 6 of 6 | same |
-| Clock insertion delay at SS, every sink | at most 350 ps | 245.7 to 308.9 ps | own check `clock-report` on the sign-off parasitics |
+| Clock insertion delay at SS, every sink | at most 350 ps | 245.8 to 310.0 ps | own check `clock-report` on the sign-off parasitics |
 | SLVT share of cells | at most 35% | 3.7% | own check `vt-share` |
 | Static IR drop per rail, feed points on M7 | at most 3% | 2.04% VDD, 1.47% VSS (estimate: SRAM power is the fixed figures) | same |
 | Shapes above M7 in the GDS | none | none | own check `check-top-layer` |
@@ -51,7 +55,12 @@ of both modes, the flow to a routed GDS with its ECO, the whole sign-off from a 
 project's own checks, and the hand-off views (`make handoff`; the abstract and timing models are also
 committed under `handoff/` and held to the rebuilt ones by sign-off).
 
-Open: the queue channels are 12.85 um, which is what the 53% outline leaves, against about 14 um planned
+Open: the layout changes with the build machine, so the committed timing models match only the machine
+that wrote them, and `rebuilt` fails on another until `make handoff` writes them again there
+(`runs/2026-12-22-second-machine.rst`). Two mutants in the shaper survive, `depth_three` of bucket 19 and
+`keep_after_one` of bucket 10. Both act only within four cycles of a grant of their class, when the class
+cannot be granted, so they are taken as equivalent by reasoning that no test or proof has checked.
+The queue channels are 12.85 um, which is what the 53% outline leaves, against about 14 um planned
 (`runs/2026-12-22-c3-place.rst`). Timing, power and drop at the SRAMs rest on typical-only views and fixed
 array power, so they are estimates. The specification's limits file plans 100,000 cells where the
 requirements say about 50,000; the `size` check passes against either.
