@@ -7,7 +7,7 @@ PYTHON ?= python3
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: test ci model-test bench mutants early signoff clean
+.PHONY: test ci model-test bench mutants grant-spacing early signoff clean
 
 # model and bench
 model-test:
@@ -19,7 +19,22 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
-test: model-test bench
+# After a grant of a class, the arbiter's copy of that class's head stays low
+# for three cycles, for ports 0 and 3 with every other input free. The hold4
+# task claims a fourth cycle and must fail with a trace.
+GRANT_SPACING_TASKS := port0 port3 hold4
+
+grant-spacing:
+	@mkdir -p build/formal
+	@failed=0; for task in $(GRANT_SPACING_TASKS); do \
+	  (cd tb/formal && sby -f -d $(CURDIR)/build/formal/grant_spacing_$$task grant_spacing.sby $$task) > build/formal/grant_spacing_$$task.log 2>&1; \
+	  status=$$?; grep -E 'DONE|failed assertion' build/formal/grant_spacing_$$task.log | sed "s/^/$$task: /"; \
+	  [ $$status -eq 0 ] || failed=$$((failed + 1)); \
+	done; \
+	echo "grant spacing: $$failed of $(words $(GRANT_SPACING_TASKS)) tasks failed"; \
+	[ $$failed -eq 0 ]
+
+test: model-test bench grant-spacing
 
 # constraints and taps on the placed database
 early: place

@@ -446,3 +446,12 @@ after it, the calendar at its smallest and largest intervals with every bucket d
 enable and disable in traffic, class errors and drops, full buffers, the front panel alone at full rate,
 and a sustained workload that prints ``FIGURE grants_per_kcycle`` and ``FIGURE fp_latency_cycles`` and
 gives the activity for power.
+
+The class re-grant spacing is proved rather than simulated, since two of the shaper's flags depend on it.
+A bucket's flags for a debit in the cycle after its own grant (``keep_after_one``, ``debit_after_one``)
+are read only in the cycle after a grant of its class, and they can change a grant only through that
+class's request in that cycle or the next. ``make grant-spacing`` runs SymbiYosys on one re-entry queue
+and the arbiter (``tb/formal/``), with the other ports' head loads and every eligibility, excess and
+front-panel input free, and proves by k-induction that the arbiter's head-valid copy of a class stays low
+for three cycles after its grant, at ports 0 and 3. A claim of four cycles fails with a trace, which shows
+that the bound is reached. Mutants of those two flags therefore cannot change a grant.

@@ -16,7 +16,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: platform synth floorplan place placed-timing check-floorplan check-floorplan-cases cts grt route gds eco final handoff ir-estimate picture picture-routed
+.PHONY: layout-digest platform synth floorplan place placed-timing check-floorplan check-floorplan-cases cts grt route gds eco final handoff ir-estimate picture picture-routed
 
 # The copy keeps the kit's file times, so the script's own report marks when
 # it was built.
@@ -160,3 +160,10 @@ picture:
 
 picture-routed:
 	PICTURE_GDS=$(PICTURE_GDS) PICTURE_FILE=$(PICTURE_FILE) klayout -b -r $(CURDIR)/flow/picture_routed.py
+
+# placement digest of every saved stage, to compare two builds
+DIGEST_STAGES := 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place 4_cts 5_1_grt 5_route 6_final
+
+layout-digest:
+	@DIGEST_ODBS="$(wildcard $(addprefix $(FLOW_RESULTS)/,$(addsuffix .odb,$(DIGEST_STAGES)))) $(wildcard $(ECO_RESULTS)/6_final.odb)" \
+	  openroad -no_init -no_splash -exit flow/layout_digest.tcl 2>&1 | grep -E ' instances '

@@ -20,8 +20,9 @@ stage() {
   fi
 }
 
-# model
+# model, and the grant spacing that two shaper flags rely on
 stage model make model-test
+stage grant-spacing make grant-spacing
 
 # the stack set-up, which sign-off's corners read
 stage platform make platform

@@ -68,17 +68,19 @@ requirements say about 50,000; the `size` check passes against either.
 ## Use
 
 Required tools: `signoff` (the sign-off command), OpenROAD-flow-scripts with the ASAP7 platform in
-`$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module, and
+`$FLOW_HOME`, Yosys with `read_slang`, SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout with its Python module, and
 Python 3 with pytest and numpy.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, bench with mutants, flow through placement, floorplan check and `signoff --early` |
-| `make test` | model tests and the bench under `signoff` |
+| `make ci` | the test command: model tests, the grant spacing proof, bench with mutants, flow through placement, floorplan check and `signoff --early` |
+| `make test` | model tests, the bench under `signoff` and the grant spacing proof |
+| `make grant-spacing` | the proof that a class's head stays invalid for three cycles after its grant (SymbiYosys) |
 | `make place` | the stack set-up, synthesis, floorplan and placement under `build/flow` |
 | `make final` | every stage to the routed GDS and the ECO |
 | `make handoff` | `make final`, then the hand-off views under `build/handoff` |
 | `make signoff` | `make handoff`, the full sign-off run and the project's own checks with the floorplan check |
 | `make own-checks` | the project's own checks on the final outputs |
+| `make layout-digest` | a digest of every saved stage's placement, to compare two builds |
 
 `build/` holds every generated file and can be a link to a cache folder.
