@@ -12,6 +12,7 @@ foreach odb $::env(DIGEST_ODBS) {
     lappend lines "[$inst getName] [[$inst getMaster] getName] [lindex $location 0] [lindex $location 1] [$inst getOrient]"
   }
   set digest [string range [sha2::sha256 -hex [join [lsort $lines] \n]] 0 15]
-  puts [format "%-28s %6d instances  %s" [file rootname [file tail $odb]] [llength $lines] $digest]
+  set stage [file tail [file dirname $odb]]/[file rootname [file tail $odb]]
+  puts [format "%-28s %6d instances  %s" $stage [llength $lines] $digest]
   odb::dbDatabase_destroy $db
 }
