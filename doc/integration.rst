@@ -117,5 +117,8 @@ Hand-off views
      - the stack set-up script, which cuts the installed platform to M7
 
 The abstract and the two timing models are also committed under ``handoff/``. The whole sign-off run
-rebuilds them and its ``rebuilt`` check holds the committed copies to the new ones. The timing models
-rest on the SRAMs' typical-only views, so their figures are estimates.
+rebuilds them and its ``rebuilt`` check holds the committed copies to the new ones. The committed copies
+are those of the signed-off layout. One earlier build machine placed the block slightly differently, and
+its models differed in 993 entries at SS and 813 at FF (``fp_in_valid`` loads 11.18 fF there against
+10.95 fF), so a rebuild elsewhere should be compared with them before it replaces them. The timing models rest on the SRAMs' typical-only views, so
+their figures are estimates.

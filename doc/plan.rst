@@ -401,7 +401,7 @@ estimate of the insertion delay at SS as 272.7 to 335.1 ps to the registers and 
 macros, against the limit of 350 ps. On the extracted parasitics of the routed layout the latest sink is
 at 358.2 ps with LVT clock cells, so the tree's buffers and clock gates take the SLVT flavour. The
 latest sink is then at 308.9 ps on the sign-off parasitics (clean-checkout sign-off in ``runs/``), or
-310.0 ps in the same flow on the replaced build machine, and SLVT cells are 3.7% of the cells.
+310.0 ps in the same flow on the two later build machines, and SLVT cells are 3.7% of the cells.
 
 Power grid
 ----------

@@ -120,3 +120,13 @@ leaves out the macros (8,333 um2), and utilization counts cells, taps and macros
      - 0 (router), 0 (deck, sampled windows)
      - 8,256
      - 58.6%
+   * - :doc:`third machine <2026-12-22-third-machine>`
+     - 369a6bb
+     - ``make signoff`` from an empty build on a third machine, SIGNOFF PASS in one run
+     - +16.8
+     - 0
+     - +3.2
+     - 0
+     - 0 (router), 0 (deck, sampled windows)
+     - 8,256
+     - 58.6%
