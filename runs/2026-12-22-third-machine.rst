@@ -146,6 +146,25 @@ The class's request is therefore low wherever the mutated flags could act, so bo
 equivalent. The proof covers ports 0 and 3, the ports of the two mutated buckets, and the others are the
 same generate block.
 
+Record of the figures
+---------------------
+
+The same build then ran ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record``. Every stage was up to date,
+so it wrote the hand-off views again (``rebuilt`` 3 of 3), ran the command and the own checks, and ended
+with exit status 0 after 34 min. It renewed ``runs/signoff.csv`` from this layout, which changed four
+figures from the first machine's: setup slack 0.018896 to 0.016825 ns, hold slack 0.004047 to 0.003247 ns,
+power 116.065 to 116.066 mW and wire length 457,975 to 458,086 um.
+
+.. code-block:: text
+
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS quena_rcs: 30 passed; not applicable: frozen, antenna, levels, record
+   own checks: 0 of 5 failed
+   FLOORPLAN CHECK PASS
+
+A clean clone of commit 9cf6f8a ran ``.ci/run`` with an empty home folder and passed 7 of 7 stages in
+25 min 40 s, the grant spacing proof among them.
+
 Not run
 -------
 

@@ -6,11 +6,11 @@ quena_rcs,core_area_um2,28547
 quena_rcs,die_area_um2,29319.7
 quena_rcs,excepted_endpoints,324
 quena_rcs,exceptions,19
-quena_rcs,hold_slack_ns,0.004047
+quena_rcs,hold_slack_ns,0.003247
 quena_rcs,max_delays_ns,11.176
 quena_rcs,period_ns,1.176
-quena_rcs,power_mw,116.065
-quena_rcs,setup_slack_ns,0.018896
+quena_rcs,power_mw,116.066
+quena_rcs,setup_slack_ns,0.016825
 quena_rcs,synth_cells,51634
 quena_rcs,timed_endpoints,41840
-quena_rcs,wire_length_um,457975
+quena_rcs,wire_length_um,458086
