@@ -80,3 +80,8 @@ min = 1000
 [[goal]]
 figure = "bench_fp_latency_cycles"
 max = 6
+
+# outline frozen with the RTL: 53% starting utilization at 1.2 wide to 1 high
+[[goal]]
+figure = "die_area_um2"
+max = 29320
