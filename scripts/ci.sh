@@ -1,50 +1,73 @@
 #!/usr/bin/env bash
-# The checks of every landing. The bench with its mutants and the flow through
-# placement run side by side, so each keeps to its own share of the cores.
+# The checks of every landing. The flow through placement is the longest
+# part, so everything else runs beside it: the bench with its coverage and
+# mutants on seven cores, the flow on eight threads, and the short checks
+# in between.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 passed=0
 failed=0
 
-stage() {
-  local name=$1
-  shift
-  if "$@" > build/ci/$name.log 2>&1; then
-    echo "ci: $name passed"
+# each stage logs to build/ci/NAME.log and reports its time
+report() {
+  local name=$1 status=$2 start=$3
+  local minutes
+  minutes=$(awk -v s=$((SECONDS - start)) 'BEGIN { printf "%.1f", s / 60 }')
+  if [ "$status" -eq 0 ]; then
+    echo "ci: $name passed ($minutes min)"
     passed=$((passed + 1))
   else
-    echo "ci: $name FAILED, last lines of build/ci/$name.log:"
+    echo "ci: $name FAILED ($minutes min), last lines of build/ci/$name.log:"
     tail -n 40 build/ci/$name.log
     failed=$((failed + 1))
   fi
 }
 
+stage() {
+  local name=$1 start=$SECONDS
+  shift
+  "$@" > build/ci/$name.log 2>&1
+  report $name $? $start
+}
+
+background() {
+  local name=$1
+  shift
+  "$@" > build/ci/$name.log 2>&1 &
+  eval "${name//-/_}_job=$!"
+}
+
+finish() {
+  local name=$1 start=$2 job
+  job=$(eval echo "\$${name//-/_}_job")
+  wait $job
+  report $name $? $start
+}
+
+# the stack set-up, which the flow and sign-off's corners read
+stage platform make platform
+
+parallel_start=$SECONDS
+background function signoff run signoff/quena_rcs.toml --only lock,design,bench,coverage,mutants -j 7 \
+  --out build/signoff/ci-function
+background flow make place NUM_CORES=8
+
 # model, and the grant spacing that two shaper flags rely on
 stage model make model-test
 stage grant-spacing make grant-spacing
 
-# the stack set-up, which sign-off's corners read
-stage platform make platform
+finish flow $parallel_start
 
-# bench and mutants, beside the flow
-signoff run signoff/quena_rcs.toml --only lock,design,bench,coverage,mutants -j 6 \
-  --out build/signoff/ci-function > build/ci/function.log 2>&1 &
-function_job=$!
-
-stage flow make place NUM_CORES=8
-stage floorplan-check make check-floorplan check-floorplan-cases
-stage early signoff run signoff/quena_rcs.toml --early build/flow/results/asap7/quena_rcs/base/3_place.odb \
+# checks of the placed database
+start=$SECONDS
+background floorplan-check make check-floorplan check-floorplan-cases
+background early signoff run signoff/quena_rcs.toml --early build/flow/results/asap7/quena_rcs/base/3_place.odb \
   --out build/signoff/ci-early
+finish floorplan-check $start
+finish early $start
 
-if wait $function_job; then
-  echo "ci: function passed"
-  passed=$((passed + 1))
-else
-  echo "ci: function FAILED, last lines of build/ci/function.log:"
-  tail -n 40 build/ci/function.log
-  failed=$((failed + 1))
-fi
+finish function $parallel_start
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $(awk -v s=$SECONDS 'BEGIN { printf "%.1f", s / 60 }') min"
 [ "$failed" -eq 0 ]
