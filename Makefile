@@ -44,12 +44,15 @@ ci:
 	bash scripts/ci.sh
 
 # the whole sign-off: every stage to GDS and the hand-off views, the command,
-# then the project's own checks, which run whatever the command's verdict; the
-# target fails if either does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# then the project's own checks, the views check and the hand-off timing, which
+# run whatever the command's verdict; the target fails if any does.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release applies the
+# release bars.
 signoff: handoff
+	@bash scripts/machine_facts.sh | tee build/handoff/machine.txt
 	@verdict=0; \
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/quena_rcs || verdict=1; \
-	$(MAKE) --no-print-directory -k own-checks check-floorplan || verdict=1; \
+	$(MAKE) --no-print-directory -k own-checks check-floorplan check-views handoff-timing || verdict=1; \
 	exit $$verdict
 
 clean:

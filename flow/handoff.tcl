@@ -11,7 +11,7 @@ if {$::env(HANDOFF_VIEW) eq "timing"} {
   set ::clock_tree_built 1
   read_sdc $::env(HANDOFF_SDC)
   set_propagated_clock [all_clocks]
-  write_timing_model -library_name quena_rcs_$::env(CORNERS) $::env(HANDOFF_DIR)/quena_rcs_$::env(CORNERS).lib
+  write_timing_model -library_name $::env(HANDOFF_LIBRARY) $::env(HANDOFF_DIR)/$::env(HANDOFF_LIBRARY).lib
 } else {
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/quena_rcs.lef
   write_verilog -remove_cells [find_physical_only_masters] $::env(HANDOFF_DIR)/quena_rcs.v

@@ -85,6 +85,24 @@ def cut_rcx_rules(path):
     return removed
 
 
+# The kit's clock gates carry a when condition on the falling CLK to GCLK
+# arc. With ENA or SE held at 1, as in scan shift, OpenSTA takes that
+# condition as always true and disables the unconditional rising arc, so no
+# register behind a gate is timed. Only the condition of that timing arc is
+# removed; the function and the power groups keep theirs.
+def ungate_clock_arcs(path):
+    lines = path.read_text().splitlines(keepends=True)
+    kept, removed = [], 0
+    for index, line in enumerate(lines):
+        if re.match(r'\s*when : "\(ENA\) \+ \(!ENA \* SE\)";', line) and \
+                re.search(r"timing_type : combinational_fall;", lines[index - 1]):
+            removed += 1
+            continue
+        kept.append(line)
+    path.write_text("".join(kept))
+    return removed
+
+
 def check_config(path):
     settings = dict(re.findall(r"^export\s+(\w+)\s*\??=\s*(\S+)", path.read_text(), re.M))
     top = settings.get("MAX_ROUTING_LAYER")
@@ -120,6 +138,12 @@ def main():
 
     removed = cut_rcx_rules(out / "rcx_patterns.rules")
     report.append(f"extraction rules: removed {removed} sections naming metal 8 to 10, LayerCount {TOP_METAL}")
+
+    libraries = sorted((out / "lib/NLDM").glob("asap7sc7p5t_SEQ_*.lib"))
+    arcs = sum(ungate_clock_arcs(path) for path in libraries)
+    if not arcs:
+        fail("no clock gate arc with the scan-enable condition found")
+    report.append(f"clock gates: removed the condition of {arcs} CLK to GCLK arcs in {len(libraries)} libraries")
 
     for script in ["fastroute.tcl", *[str(p.relative_to(out)) for p in (out / "openRoad/pdn").glob("*.tcl")]]:
         if re.search(r"\b(M8|M9|V7|V8)\b", (out / script).read_text()):

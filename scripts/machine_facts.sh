@@ -1,0 +1,17 @@
+#!/usr/bin/env bash
+# The machine and tool versions of a build, for its run record.
+echo "date: $(date -u '+%Y-%m-%d %H:%M:%S UTC')"
+echo "commit: $(git rev-parse --short HEAD 2>/dev/null)$(git diff --quiet HEAD 2>/dev/null || echo ' with local changes')"
+echo "processor: $(grep -m1 'model name' /proc/cpuinfo | cut -d: -f2- | sed 's/^ //'), family $(grep -m1 'cpu family' /proc/cpuinfo | cut -d: -f2 | tr -d ' '), model $(grep -m1 '^model[[:space:]]*:' /proc/cpuinfo | cut -d: -f2 | tr -d ' ')"
+echo "processors visible: $(nproc) of $(grep -c ^processor /proc/cpuinfo), memory $(awk '/MemTotal/ { printf "%.0f GiB", $2 / 1048576 }' /proc/meminfo)"
+echo "kernel: $(uname -r), C library $(ldd --version | head -n 1 | awk '{print $NF}')"
+echo "OMP_NUM_THREADS: ${OMP_NUM_THREADS:-unset}"
+echo "openroad: $(openroad -version 2>&1 | head -n 1), sha256 $(sha256sum "$(command -v openroad.bin || command -v openroad)" | cut -c1-16)"
+echo "sta: $(sta -version 2>&1 | head -n 1)"
+echo "yosys: $(yosys -V)"
+echo "klayout: $(klayout -v)"
+echo "iverilog: $(iverilog -V 2>&1 | head -n 1)"
+echo "verilator: $(verilator --version)"
+echo "sby: $(sby --version 2>&1 | head -n 1), yices $(yices --version | head -n 1 | awk '{print $2}')"
+echo "signoff: $(signoff --version)"
+echo "python: $(python3 --version | awk '{print $2}'), PYTHON_EXE $(${PYTHON_EXE:-python3} --version | awk '{print $2}')"

@@ -1,0 +1,1 @@
+/^set_clock_uncertainty -setup/d
