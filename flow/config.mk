@@ -121,11 +121,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 8
 
-# engineering change on the routed database
-export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 3
-export ECO_SLEW_MARGIN = 20
-
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

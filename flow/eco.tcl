@@ -47,11 +47,16 @@ remove_fillers
 # Timing is repaired on the extracted wires. Slew and load are repaired on
 # the placement estimate with a margin, since the router is run again over
 # every net and a rerouted net came out up to 9 ps over the 320 ps limit.
+# The margins are those of the repair after the tree, so that rerouting
+# leaves slack at both corners.
+set setup_margin 20
+set hold_margin 8
+set slew_margin 20
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 estimate_parasitics -placement
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
 set locked {}
 foreach inst [$block getInsts] {
