@@ -187,7 +187,9 @@ VIEWS_CHECK = FLOW_CONFIG=flow/config.mk VIEW_LIBS="$(VIEW_LIBS)" PYTHON_EXE=$(V
 	  openroad -no_init -no_splash -threads 2 -exit scripts/check_views.tcl
 
 check-views:
-	VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_CHECK)
+	@mkdir -p build/checks
+	@VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_CHECK) > build/checks/check_views.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|VIEWS CHECK)' build/checks/check_views.log; exit $$status
 
 # Each case links the views into a folder of its own and replaces one of them
 # with a faulty copy, which the check must find.

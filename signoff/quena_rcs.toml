@@ -110,3 +110,19 @@ built = "build/handoff/quena_rcs_slow.lib"
 [[rebuilt]]
 committed = "handoff/quena_rcs_fast.lib"
 built = "build/handoff/quena_rcs_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/quena_rcs_shift_slow.lib"
+built = "build/handoff/quena_rcs_shift_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/quena_rcs_shift_fast.lib"
+built = "build/handoff/quena_rcs_shift_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/func.sdc"
+built = "build/handoff/func.sdc"
+
+[[rebuilt]]
+committed = "handoff/shift.sdc"
+built = "build/handoff/shift.sdc"
