@@ -31,18 +31,26 @@ stage() {
   report $name $? $start
 }
 
+# A stage in the background keeps its own end time, so that its report gives
+# its own length and not the wait for it.
 background() {
   local name=$1
   shift
-  "$@" > build/ci/$name.log 2>&1 &
+  (
+    "$@" > build/ci/$name.log 2>&1
+    status=$?
+    echo $SECONDS > build/ci/$name.end
+    exit $status
+  ) &
   eval "${name//-/_}_job=$!"
 }
 
 finish() {
-  local name=$1 start=$2 job
+  local name=$1 start=$2 job status
   job=$(eval echo "\$${name//-/_}_job")
   wait $job
-  report $name $? $start
+  status=$?
+  report $name $status $((start + SECONDS - $(cat build/ci/$name.end 2> /dev/null || echo $SECONDS)))
 }
 
 # the stack set-up, which the flow and sign-off's corners read
@@ -51,7 +59,9 @@ stage platform make platform
 parallel_start=$SECONDS
 background function signoff run signoff/quena_rcs.toml --only lock,design,bench,coverage,mutants -j 7 \
   --out build/signoff/ci-function
-background flow make place NUM_CORES=8
+# The flow's metric reports judge nothing here and take about a fifth of
+# the placement's time, so they are left out.
+background flow make place NUM_CORES=8 SKIP_REPORT_METRICS=1
 
 # model, and the grant spacing that two shaper flags rely on
 stage model make model-test
