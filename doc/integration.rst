@@ -3,7 +3,9 @@ Quena-RCS integration notes
 
 Quena-RCS is placed once in each of the sixteen pipelines, between the parser, the traffic manager and the
 match stage. These notes give what the pipeline assembly must provide and what it receives. Ports and
-registers are specified in the interface document, and the design's sizes and margins in the plan.
+registers are specified in the interface document, and the design's sizes and margins in the plan. Unless
+a figure names another run, it comes from the sign-off of release 1.0, ``make signoff
+SIGNOFF_FLAGS=--release`` on the layout built from a clean checkout (``runs/2026-12-23-release.rst``).
 
 Clocks and resets
 -----------------
@@ -14,26 +16,53 @@ Clocks and resets
    * - Port
      - Requirement
    * - ``clk``
-     - 850 MHz (1176 ps). Port budgets count from the mean clock arrival at the block's registers, and the
-       block's insertion delay is held to 350 ps at SS to match the parser's and the match stage's trees.
+     - 850 MHz (1176 ps), setup uncertainty 35 ps and hold uncertainty 8 ps.
    * - ``pclk``
      - 100 MHz, asynchronous to ``clk``.
    * - ``rst_n``
      - Active low, asynchronous at the pin, low for at least two ``clk`` periods.
    * - ``presetn``
      - Active low, asynchronous at the pin, low for at least two ``pclk`` periods.
+   * - ``scan_en``
+     - Low in functional operation. High shifts every chain, with ``clk`` and ``pclk`` both driven at 10 ns
+       by the tester.
 
 Either reset can be applied alone. After a core reset the calendar is cleared for 128 cycles, and APB
 accesses end with ``pslverr`` until the APB side sees core-ready, a few ``pclk`` cycles after the sweep.
 Software therefore polls a register until it reads without ``pslverr`` before it configures the shaper.
 Traffic can flow from the fifth ``clk`` cycle after ``rst_n`` rises.
 
+Both clocks enter at the centre of the south edge. The block's insertion delay at SS, measured by
+``make clock-report`` on the sign-off parasitics from the ``clk`` pin to every sink, macro clock pins
+included, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Insertion delay at SS
+     - Mean at the registers, SS / FF
+   * - ``clk``
+     - 9,524 registers and 18 macro clock pins
+     - 245.9 to 308.7 ps (macro pins 256.2 to 283.0 ps)
+     - 261.1 / 171.9 ps
+   * - ``pclk``
+     - 72 registers
+     - 67.9 to 70.6 ps
+     - 64.6 / 40.0 ps
+
+The parser's and the match stage's trees are built to the same insertion delay, at most 350 ps at SS, so
+that the ports' budgets hold across the boundary. The chip's ``clk`` tree must reach this block's pin at the
+same time as it reaches the neighbours' pins.
+
 Port timing
 -----------
 
-The block registers every input and drives every output from a flip-flop. The budgets outside the block
-are those of the specification, and every port is timed against a ``BUFx2_ASAP7_75t_L`` driver and a
-4 fF load.
+The block registers every input and drives every output from a flip-flop. Each budget is the time outside
+the block, counted from the mean ``clk`` or ``pclk`` arrival at the block's registers, since the
+neighbouring blocks' trees have the same insertion delay. Every port is timed against a
+``BUFx2_ASAP7_75t_L`` driver and a 4 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -41,26 +70,61 @@ are those of the specification, and every port is timed against a ``BUFx2_ASAP7_
    * - Interface
      - Edge
      - Outside the block, ``func``
+     - Outside the block, ``shift``
    * - ``fp_in_*``
      - west
      - 470 ps, both directions
+     - 5 ns
    * - ``rc_*``
      - north, each port above its queue pair
      - 645 ps, both directions
+     - 5 ns
    * - ``ms_*``
      - east, middle of the edge
      - 530 ps
+     - 5 ns
    * - APB
      - south
      - 5 ns
-   * - ``scan_*``
+     - 5 ns
+   * - ``scan_in``, ``scan_out``
      - south
-     - 5 ns in ``shift``
+     - one ``clk`` period, no hold check (the ports carry nothing)
+     - 5 ns
    * - ``clk``, ``rst_n``, ``pclk``, ``presetn``
      - south, centre
-     -
+     - resets bounded by one period of their own clock
+     - one tester period
 
-Constraints for each mode are in ``constraints/func.sdc`` and ``constraints/shift.sdc``.
+The hand-off constraints (``func.sdc`` and ``shift.sdc``) give every value as a number. The port delays
+are set against one register's clock pin (``-reference_pin``), the register whose arrival is nearest the
+mean at SS and FF together, and the file names the mean arrivals it stands for. The constraints under
+``constraints/`` compute the same reference when read, with a helper of the sign-off installation, and
+are kept for sign-off. ``make handoff-timing`` times the hand-off netlist and parasitics with the
+hand-off constraints in OpenSTA alone and compares the result with sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, hand-off / sign-off
+     - Hold, hand-off / sign-off
+   * - ``func``, SS
+     - +26.78 / +26.78 ps
+     - +19.00 / +19.00 ps
+   * - ``func``, FF
+     - +262.14 / +262.19 ps
+     - +6.29 / +6.29 ps
+   * - ``shift``, SS
+     - +844.70 / +844.70 ps
+     - +19.00 / +19.00 ps
+   * - ``shift``, FF
+     - +1,001.00 / +1,001.00 ps
+     - +6.29 / +6.29 ps
+
+The two agree within 2 ps. They read the same parasitics and differ only in the reference register,
+since sign-off picks the one nearest the mean at each corner alone, and registers with the same mean
+differ by up to 1.6 ps in their early and late arrivals.
 
 Shaper configuration
 --------------------
@@ -71,26 +135,56 @@ every depth within the delayed-refill rule, and the front-panel backlog bound at
 fewer, as the plan's section Shaper depth rules gives them. ``model/bounds.py`` computes both bounds for
 a proposed setting. Quanta are rounded down to the 8.8 grid.
 
+Pins
+----
+
+The pins are placed by ``flow/pins.tcl``: the front panel on the west edge facing its buffer column, each
+pair of recirculation ports on the north edge above the channel between its two queue macros, the match
+stage in the middle of the east edge, and APB, scan, clocks and resets on the south edge between the two
+calendar groups, with ``clk`` on the centre line. West and east pins are on M4, north and south pins on M5
+and M7. ``make check-views`` holds every pin of the abstract to its edge and layer. The full table,
+generated from the committed abstract by ``make pin-table``, follows.
+
+.. include:: pins.rst
+
 Power
 -----
 
-VDD and VSS are reached on M7 straps that lie under the feed points of the chip's redistribution layer,
-on a 30 um pitch for each rail with VSS offset 15 um from VDD. No layer above M7 is used. The SRAM
-macros' power is taken as 2.0 mW for each ``fakeram_256x64`` and 1.2 mW for each regfile, since the
-macros have no characterized power.
+VDD and VSS are taken from the chip's redistribution layer at feed points on M7, on a 30 um pitch for each
+rail, with VSS offset 15 um from VDD in both directions (VDD at x, y = 5, 35, ... 155 um and VSS at
+20, 50, ... 170 um in x and 20, 50, ... 140 um in y, from the die's lower left corner). Each feed point
+lands on the middle strap of a bundle of seven 0.544 um M7 straps at a 0.8 um pitch. M6 straps of
+0.544 um in pairs cross them, M5 straps of 0.216 um on a 2.7 um pitch reach the row rails, and the macros
+have M5 straps of 0.312 um over their M4 supply pins. No layer above M7 is used.
+
+The static drop of this block alone, with ideal supplies at the feed points and the workload's
+activity, is 2.04% (12.9 mV) on VDD and 1.47% (9.2 mV) on VSS, against 3% of 0.63 V for each rail. The chip's
+redistribution must therefore hold its own drop to the feed points within what the chip's budget leaves
+after this block's share. These figures are estimates, because the SRAM macros' power is taken as
+2.0 mW for each ``fakeram_256x64`` and 1.2 mW for each regfile, as the macros have no characterized
+power. The power on the workload is 116.1 mW (estimate).
 
 Test
 ----
 
-Full scan in 16 chains: chain 15 holds the ``pclk`` domain and chains 0 to 14 the ``clk`` domain, balanced
-by length. ``scan_en`` high shifts every chain, with both clocks driven at 10 ns by the tester. ASAP7's
-scan flip-flop has only an inverted output, so a chain inverts its data once for each flip-flop; the
-order and inversion of every chain are written by the flow with the layout.
+Full scan in 16 chains. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Chain 15 holds the
+``pclk`` domain (72 flip-flops) and chains 0 to 14 the ``clk`` domain (633 or 634 flip-flops
+each). ``scan_en`` high shifts every chain, with both clocks driven at 10 ns by the tester. ASAP7's scan
+flip-flop has only an inverted output, so a chain inverts its data once for each flip-flop, and a chain of
+odd length inverts from input to output. ``quena_rcs_scan_chains.tcl`` gives every chain's clock, length,
+inversion and flip-flops in shift order, from ``scan_in`` to ``scan_out``. ``make scan-shift-sim`` shifts a
+pattern through every chain of the final netlist.
+
+In shift mode the kit's clock-gate Liberty would leave every register behind a clock gate untimed, since
+its CLK to GCLK arc has a condition on ``SE`` that OpenSTA takes as always true with ``scan_en`` held high.
+The stack set-up script removes that condition from the arc. The chip must time the shift mode with the
+Liberty of the stack set-up, or with the same change made.
 
 Hand-off views
 --------------
 
-``make handoff`` writes these under ``build/handoff``, from the ECO's final layout:
+``make handoff`` writes these under ``build/handoff``, from the ECO's final layout. ``SHA256SUMS`` lists
+the checksum of each, and the release record gives them.
 
 .. list-table::
    :header-rows: 1
@@ -105,20 +199,62 @@ Hand-off views
    * - ``quena_rcs.lef``
      - abstract, pins on M4, M5 and M7, obstructions over the occupied layers
    * - ``quena_rcs_slow.lib``, ``quena_rcs_fast.lib``
-     - timing models at SS and FF, each written in a session with that corner alone, from ``func.sdc``
-       without its driving cells
+     - timing models of the functional mode at SS and FF
+   * - ``quena_rcs_shift_slow.lib``, ``quena_rcs_shift_fast.lib``
+     - timing models of the scan shift mode at SS and FF
    * - ``quena_rcs.v``
      - final netlist without physical-only cells
    * - ``quena_rcs.spef``
-     - the flow's extracted parasitics
+     - the flow's extracted parasitics, the same as sign-off's
    * - ``func.sdc``, ``shift.sdc``
-     - constraints of the two modes
+     - constraints of the two modes with every value resolved
+   * - ``quena_rcs_scan_chains.tcl``
+     - order, clock, length and inversion of every scan chain
    * - ``make_platform.py``
-     - the stack set-up script, which cuts the installed platform to M7
+     - the stack set-up script, which cuts the installed platform to M7 and removes the clock gates'
+       scan-enable arc condition
 
-The abstract and the two timing models are also committed under ``handoff/``. The whole sign-off run
-rebuilds them and its ``rebuilt`` check holds the committed copies to the new ones. The committed copies
-are those of the signed-off layout. One earlier build machine placed the block slightly differently, and
-its models differed in 993 entries at SS and 813 at FF (``fp_in_valid`` loads 11.18 fF there against
-10.95 fF), so a rebuild elsewhere should be compared with them before it replaces them. The timing models rest on the SRAMs' typical-only views, so
-their figures are estimates.
+The chip times this block with ``quena_rcs_slow.lib`` and ``quena_rcs_fast.lib`` in its functional mode,
+and with ``quena_rcs_shift_slow.lib`` and ``quena_rcs_shift_fast.lib`` in its scan shift mode, where
+``scan_in`` reaches the first flip-flop of each chain and the last drives ``scan_out``. Each model was
+written in a session with its corner alone, from the mode's constraints without their driving cells, so
+that no arc carries the clock port's driver. The models rest on the SRAMs' typical-only views, so their
+figures are estimates.
+
+The abstract, the four timing models and the two hand-off constraint files are also committed under
+``handoff/``. The whole sign-off run rebuilds them and its ``rebuilt`` check holds the committed copies to
+the new ones. ``make check-views`` holds the views to each other and to the database: the abstract's size
+equals the die, every port has the same direction and width in the abstract, the four models, the netlist
+and the database, every pin lies on its edge and layer, and the netlist's instances, the SPEF's nets and
+the GDS's cell references are those of the database.
+
+Rebuilding the block
+--------------------
+
+``make signoff`` rebuilds every stage from a clean checkout. Three build machines have built the block
+from the same inputs, and the first made a slightly different layout from the two since, whose models
+differed from the committed ones in 993 entries at SS. The cause was not found
+(``runs/2026-12-22-repeatability.rst``). A rebuild is therefore compared with the signed-off layout in two
+ways: ``make layout-digest`` prints a placement digest of each saved stage, to be compared with the
+digests in the release record, and sign-off's ``rebuilt`` check fails when the rebuilt abstract, models or
+constraints differ from the committed ones. A rebuild that departs is a new layout and needs its own
+sign-off before its views replace the committed ones.
+
+What sign-off did not check
+---------------------------
+
+Sign-off ran every check in both modes at SS, TT and FF. These parts of the block were not checked, or
+only in part:
+
+- The kit's DRC deck runs on windows of the die that sign-off draws, 61 of 304 in a run. The release
+  run and three further draws on the release layout covered 156 of the 304 windows, with
+  no violation, and the rest was checked by the router alone, which reported none.
+- The SRAM macros have no drawn layout. DRC and LVS take them as their LEF pins, and their timing
+  views are typical only, so timing, power and drop at the macros are estimates.
+- The kit has no LVS deck and no antenna rules. Sign-off traced the GDS's metal and vias to the cells'
+  pins without extracting devices, and did not judge antennas.
+- Equivalence was proved with ``scan_en`` low. The scan path is covered by the scan shift simulation of
+  every chain on the final netlist.
+- The crossings check did not search the shift mode, which only shifts the chains.
+- Power comes from an activity without cell delays, so glitch power is left out.
+- Nets with a non-default rule were held to the LEF's spacing, not to the rule's.

@@ -313,7 +313,10 @@ does not change with it. The first full-size synthesis (ORFS, ASAP7, run 2026-12
      - 11,143
      - 16,081 um2
 
-The requirement plans about 50,000 cells, so C is 3. No logic was added to reach a size. At C = 3 a
+The requirement plans about 50,000 cells, so C is 3. No logic was added to reach a size. The
+specification's limits set ``cells`` at 100,000, twice the estimate, because synthesis settings alone
+move the count by half. That figure bounds the netlist in sign-off's ``size`` check and does not change
+the planned size. At C = 3 a
 queue region holds 85 entries, a class holds 86 descriptors with its head, and a calendar entry uses 32
 of its 64 bits.
 
@@ -348,7 +351,8 @@ The outline is frozen with it. A starting utilization of 53% at 1.2 wide to 1 hi
      - 28,547.0
 
 ``flow/config.mk`` now gives these as ``DIE_AREA`` and ``CORE_AREA``, so the outline no longer follows
-the cell count, and ``scripts/check_floorplan.tcl`` fails when either differs. From the freeze on, an RTL
+the cell count, and ``scripts/check_floorplan.tcl`` fails when either differs. The specification's limits
+also carry the die area as a goal of at most 29,320 um2, which sign-off's ``goals`` check holds. From the freeze on, an RTL
 change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
 
 Floorplan
@@ -401,7 +405,8 @@ estimate of the insertion delay at SS as 272.7 to 335.1 ps to the registers and 
 macros, against the limit of 350 ps. On the extracted parasitics of the routed layout the latest sink is
 at 358.2 ps with LVT clock cells, so the tree's buffers and clock gates take the SLVT flavour. The
 latest sink is then at 308.9 ps on the sign-off parasitics (clean-checkout sign-off in ``runs/``), or
-310.0 ps in the same flow on the two later build machines, and SLVT cells are 3.7% of the cells.
+310.0 ps in the same flow on the two later build machines, and 308.7 ps on the layout of release 1.0,
+and SLVT cells are 3.7% of the cells.
 
 Power grid
 ----------
@@ -433,7 +438,12 @@ Stack set-up
 ``flow/stack/make_platform.py`` copies the installed ASAP7 platform into ``build/platform`` at build time
 and removes M8, M9, V7 and V8 (and V9 and the pad layer above them) from the technology LEF, the track
 set-up, the extraction rules and the RC set-up. Routing and the grid end at M7. The kit's DRC and LVS
-decks are used unchanged. ``scripts/check_top_layer.py`` reads the final GDS and fails if any shape lies on
+decks are used unchanged. The script also removes the condition on ``SE`` from the clock gates' falling
+CLK to GCLK arc in the sequential Liberty files. With ``scan_en`` held high that condition is always true,
+and OpenSTA then disables the gate's rising arc, so that no register behind a gate is timed in shift mode.
+Functional timing does not change, since the condition is never constant with ``scan_en`` low, and a
+build through the clock tree gave the same netlist and layout digests with and without the change.
+``scripts/check_top_layer.py`` reads the final GDS and fails if any shape lies on
 a layer above M7.
 
 Verification

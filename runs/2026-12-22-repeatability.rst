@@ -62,18 +62,48 @@ The third row came from a build of the main work folder that was stopped by mist
 the earlier run of 3_1 and 3_3 with the C library's processor-specific maths routines switched off
 (``2026-12-22-third-machine``), none of the four settings changes the placement on this machine.
 
+Detailed routing
+----------------
+
+The release build (``2026-12-23-release``) then showed where two builds part. It ran on this machine
+from commit d3da44d, and its digests of every stage from 3_1 to global route equal the recorded ones. The
+route guides of ``5_1_grt.odb`` are equal too (a digest over every net's guide boxes: 14da428a8a011eaf in
+both builds). The detailed router's logs agree through pin access and part at track assignment:
+
+.. code-block:: text
+
+   third machine, 2026-12-22:  [INFO DRT-0186] Done with 37940 vertical wires in 7 frboxes and 59741 horizontal wires in 6 frboxes.
+   release build, 2026-12-23:  [INFO DRT-0186] Done with 37969 vertical wires in 7 frboxes and 59978 horizontal wires in 6 frboxes.
+
+From there the routes differ, and the ECO started from other misses. The release build's ECO started at
+-23.49 ps, hold +1.18 ps and TNS -42.55 ps, the figures with which the first machine's ECO started
+(``2026-12-22-clean``), while the third machine's started at -20.31 ps, +1.90 ps and -42.29 ps. The
+detailed router therefore has at least two outcomes from the same database, the same guides, the same
+binary and the same thread count on one machine, and what looked like a dependence on the machine is a dependence of
+detailed routing on the run. Track assignment works on its frames in parallel, so the order in which threads finish,
+or the addresses at which objects lie, can decide ties.
+
+To find what decides between the outcomes, detailed routing was run again from the release build's
+``5_1_grt.odb`` four times at 3 threads, in folders of their own: twice with address space randomization
+switched off (``setarch -R``) and twice with it on. All four gave the release build's track assignment
+(37969 vertical and 59978 horizontal wires) and were then stopped. Neither the thread count nor address
+randomization produced the other outcome in these runs, so what selects it was not found. The builds of
+the second and third machines gave the one outcome (``2026-12-22-second-machine`` and
+``2026-12-22-third-machine``), and the first machine's build and the release build gave the other.
+
 Result
 ------
 
-The cause was not found. Neither the visible processor count, nor the OpenMP thread setting, nor the
-thread count of global placement, nor the maths routines moves the layout, and synthesis gives the same
-netlist. The first machine left no database and no log, only its figures, so the step at which it
-departed cannot be found now. What remains untested is what that machine alone had: its processor model
-(not recorded) and the exact build of the installed tools, whose version names were the same. From now
-on every run record gives the machine facts that ``make signoff`` prints (``scripts/machine_facts.sh``:
-processor, visible processors, C library, the OpenROAD binary's checksum and every tool version), so that
-a later difference can be traced to them.
+The placement does not depend on the processor count, the OpenMP setting, the thread count or the maths
+routines, and synthesis gives the same netlist. The layouts part in detailed routing, at track
+assignment, from equal placement and equal route guides, and the router gives either outcome on one
+machine. The setting that selects it was not found, so the cause cannot be pinned, and the item stands as
+an own row in ``signoff/pending``. From now on every run record gives the machine facts that
+``make signoff`` prints (``scripts/machine_facts.sh``: processor, visible processors, C library, the
+OpenROAD binary's checksum and every tool version).
 
 A rebuild is compared with the signed-off layout by ``make layout-digest``, stage by stage against the
 digests in the run record of the release, and by sign-off's ``rebuilt`` check, which holds the rebuilt
-abstract and timing models to the committed ones (the integration notes, section Rebuilding the block).
+abstract, timing models and hand-off constraints to the committed ones (the integration notes, section
+Rebuilding the block). A rebuild whose routing parts from the release gives other views and needs its own
+sign-off.

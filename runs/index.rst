@@ -130,3 +130,33 @@ leaves out the macros (8,333 um2), and utilization counts cells, taps and macros
      - 0 (router), 0 (deck, sampled windows)
      - 8,256
      - 58.6%
+   * - :doc:`repeatability <2026-12-22-repeatability>`
+     - 29bb6c4
+     - placement under other processor and thread settings, digests equal
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`margins <2026-12-22-margins>`
+     - 841f15f
+     - ECO at 20 / 8 ps margins on the third machine's routed base (flow's final report)
+     - +25.8
+     - 0
+     - +3.2
+     - 0
+     - 0 (router)
+     -
+     -
+   * - :doc:`release 1.0 <2026-12-23-release>`
+     - 00f4759
+     - clean-checkout build, then ``make signoff --release`` on it, SIGNOFF PASS
+     - +26.8
+     - 0
+     - +6.3
+     - 0
+     - 0 (router), 0 (deck, sampled windows)
+     - 8,263
+     - 58.6%

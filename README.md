@@ -8,62 +8,74 @@ slot. The block is one flat level, `quena_rcs`, in SystemVerilog, built with Ope
 ASAP7 with the metal stack cut to M7, at 850 MHz at the slow corner: about 50,000 cells and 18 SRAM
 macros.
 
-![routed layout, M4 to M7](runs/2026-12-22-third-machine-routed.png)
+![routed layout, M4 to M7](runs/2026-12-23-release-routed.png)
 
-One `make signoff` from a clean checkout builds every stage to the ECO's GDS and the hand-off views, and
-gives **SIGNOFF PASS** with the committed views in place; the project's own checks pass on the same layout.
-The table gives each target with its measured figure and the run that made it. Unless a row says
-otherwise, the figures come from `make signoff NUM_CORES=8` in an empty build folder at commit 369a6bb
-(`runs/2026-12-22-third-machine.rst`), whose RTL is that of the freeze, commit 5210533. That run built the
-same layout as the previous machine's run (`runs/2026-12-22-second-machine.rst`), so the views matched
-byte for byte. The first machine built a slightly different layout (`runs/2026-12-22-clean.rst`), and
-the cause is not known.
+Release 1.0 is commit 00f4759. A clean checkout on an empty build folder built every stage to the ECO's
+GDS and the hand-off views with `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`. Its detailed route
+took the other of the router's two outcomes from the one the committed views came from, so `rebuilt`
+failed and the run was stopped. The views of that build were committed, and `make signoff` under the
+release bars then ran on the same build at 00f4759 and gave **SIGNOFF PASS** (31 checks, 3 not
+applicable), with the project's own checks, the floorplan check, the views check and the hand-off
+timing passing (`runs/2026-12-23-release.rst`). So the released layout was built from a clean checkout
+and signed off under the release bars, but not by one command. The RTL is that of the freeze, commit
+5210533. Unless a row says otherwise, every figure below comes from that sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Full sign-off from a clean checkout, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS in one run, 31 checks pass, 3 not applicable | `runs/2026-12-22-third-machine.rst` |
-| Setup slack, every mode and corner, extracted, 5% OCV | 0 or better | +16.8 ps (`func`, SS) | same |
-| Hold slack, every mode and corner | 0 or better | +3.2 ps (FF), +17.6 ps (SS) | same |
-| Grants with every source backlogged | 1,000 in 1,000 cycles | 1,000 | bench `workload`, same run |
-| Front-panel latency, no recirculation contention | at most 6 cycles | 4 | bench `workload`, same run |
+| Full sign-off, both modes, SS, TT and FF, release bars | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, 3 not applicable | `runs/2026-12-23-release.rst` |
+| Setup slack, every mode and corner, extracted, 5% OCV | 0 or better | +26.8 ps (`func`, SS) | same |
+| Hold slack, every mode and corner | 0 or better | +6.3 ps (FF), +19.0 ps (SS) | same |
+| Hand-off views timed alone with the hand-off constraints | sign-off's figures | within 0.06 ps, both modes at SS and FF | own check `handoff-timing`, same |
+| Grants with every source backlogged | 1,000 in 1,000 cycles | 1,000 | bench `workload`, same |
+| Front-panel latency, no recirculation contention | at most 6 cycles | 4 | bench `workload`, same |
 | Testbench on RTL and netlists | all runs pass | bench 16 of 16, gatesim 24 of 24 | same |
 | Line and branch coverage | 90% | 99.6% and 99.1% | same |
 | Mutants caught, all and control | 85% and 70% | 28 of 30 and 20 of 20 (the two survivors are equivalent by `make grant-spacing`) | same |
 | Equivalence, netlist against RTL | proved | `equiv` 6 of 6, `rtl` 6 of 6 | same |
-| Clock insertion delay at SS, every sink | at most 350 ps | 245.8 to 310.0 ps | own check `clock-report` on the sign-off parasitics |
-| SLVT share of cells | at most 35% | 3.7% | own check `vt-share` |
+| Clock insertion delay at SS, every sink | at most 350 ps | 245.9 to 308.7 ps (`clk`), 67.9 to 70.6 ps (`pclk`) | own check `clock-report`, same |
+| SLVT share of cells | at most 35% | 3.7% | own check `vt-share`, same |
 | Static IR drop per rail, feed points on M7 | at most 3% | 2.04% VDD, 1.47% VSS (estimate: SRAM power is the fixed figures) | same |
-| Shapes above M7 in the GDS | none | none | own check `check-top-layer` |
-| DRC, ASAP7 deck | no rule beyond a stock block's | none in the 61 of 304 windows checked | same |
-| Scan chains | 16 chains flush | 16 chains, 72 to 634 flip-flops, all flush | own check `scan-shift-sim` |
-| Control outputs after reset, four-state | never unknown | none unknown, RTL and netlist | own check `four-state-sim` |
+| Shapes above M7 in the GDS | none | none | own check `check-top-layer`, same |
+| DRC, ASAP7 deck | no rule beyond a stock block's | none in 156 of 304 windows (the run's draw and three more) | same, and `--seed` draws |
+| Hand-off views agree with each other and the database | every check passes | all 13 pass, 6 of 6 planted faults caught | own check `check-views`, same |
+| Scan chains | 16 chains flush | 16 chains, 72 to 634 flip-flops, all flush | own check `scan-shift-sim`, same |
+| Control outputs after reset, four-state | never unknown | none unknown, RTL and netlist | own check `four-state-sim`, same |
+| Die area (frozen outline) | at most 29,320 um2 | 29,319.7 um2 | same |
 | Cells | about 50,000 | 51,634 synthesized (C = 3) | same |
+| CI (`.ci/run`, clean clone, empty home) | about 20 minutes | 7 of 7 in 22.4 min | trial of cddc010 |
 
 Timing and power rest on the SRAMs' typical-only Liberty views and fixed array power, so they are
 estimates. The RTL is frozen at commit 5210533 with `NUM_CLASSES` = 3 and 51,634 synthesized cells, and
 the outline with it: die 187.361 x 156.488 um (29,319.7 um2), core 185.166 x 154.170 um, the outline that
-53% starting utilization at 1.2 wide to 1 high gave (`doc/plan.rst`, RTL freeze).
+53% starting utilization at 1.2 wide to 1 high gave (`doc/plan.rst`, RTL freeze). The specification's
+limits hold the die to 29,320 um2, and their `cells` figure of 100,000 is twice the estimate of about
+50,000, a bound for the netlist rather than a planned size.
 
 ## Closed and open
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst`,
-`doc/integration.rst`), the reference model and its tests, the full-size RTL at `NUM_CLASSES` = 3 and its
-freeze with the outline, the testbench with its coverage and mutants, the proof of the class re-grant
-spacing on which two shaper flags rely, the stack set-up, the constraints
-of both modes, the flow to a routed GDS with its ECO, the whole sign-off from a clean checkout with the
-project's own checks, and the hand-off views (`make handoff`; the abstract and timing models are also
-committed under `handoff/` and held to the rebuilt ones by sign-off).
+Closed: the specification (`doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst`), the reference
+model and its tests, the full-size RTL at `NUM_CLASSES` = 3 and its freeze with the outline, the
+testbench with its coverage and mutants, the proof of the class re-grant spacing on which two shaper
+flags rely, the stack set-up, the constraints of both modes, the flow to a routed GDS with its ECO, the
+whole sign-off from a clean checkout under the release bars with the project's own checks, and the
+hand-off: routed database, GDS, abstract, timing models of both modes at SS and FF, netlist, parasitics,
+constraints with every value resolved, scan chain order and the stack set-up script, with the
+integration notes (`doc/integration.rst`). The abstract, the four timing models and the two hand-off
+constraint files are committed under `handoff/` and held to the rebuilt ones by sign-off.
 
-Open: the layout depends on the build machine in a way that is not understood. The first machine built a
-slightly different layout from the two machines since, which agree with each other, and the committed
-timing models match the latter. On a machine that builds the first layout, `rebuilt` fails until
-`make handoff` writes the views again there. Switching off the C library's processor-specific maths
-routines did not change the placement (`runs/2026-12-22-third-machine.rst`), and `make layout-digest`
-finds the first stage at which two builds part.
-The queue channels are 12.85 um, which is what the 53% outline leaves, against about 14 um planned
-(`runs/2026-12-22-c3-place.rst`). Timing, power and drop at the SRAMs rest on typical-only views and fixed
-array power, so they are estimates. The specification's limits file plans 100,000 cells where the
-requirements say about 50,000; the `size` check passes against either.
+Open:
+- Detailed routing gives one of two layouts from the same placement and route guides, on one machine
+  as across machines (`runs/2026-12-22-repeatability.rst`). Thread count and address randomization did
+  not select the outcome, so the cause is not pinned and stands as an own row in `signoff/pending`. A
+  rebuild that takes the other outcome fails `rebuilt` and needs its own sign-off before its views
+  replace the committed ones; `make layout-digest` and the release record's digests show where a
+  rebuild departs.
+- The DRC deck has seen 156 of the release layout's 304 windows; the rest was checked by the
+  router alone.
+- The queue channels are 12.85 um, which is what the 53% outline leaves, against about 14 um planned
+  (`runs/2026-12-22-c3-place.rst`).
+- Timing, power and drop at the SRAMs rest on typical-only views and fixed array power, so they are
+  estimates.
 
 ## Use
 
@@ -73,14 +85,18 @@ Python module, and Python 3 with pytest and numpy.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the grant spacing proof, bench with mutants, flow through placement, floorplan check and `signoff --early` |
+| `make ci` | the test command: model tests, the grant spacing proof, bench with coverage and mutants, flow through placement, floorplan check and `signoff --early`, side by side |
 | `make test` | model tests, the bench under `signoff` and the grant spacing proof |
 | `make grant-spacing` | the proof that a class's head stays invalid for three cycles after its grant (SymbiYosys) |
 | `make place` | the stack set-up, synthesis, floorplan and placement under `build/flow` |
 | `make final` | every stage to the routed GDS and the ECO |
 | `make handoff` | `make final`, then the hand-off views under `build/handoff` |
-| `make signoff` | `make handoff`, the full sign-off run and the project's own checks with the floorplan check |
+| `make signoff` | `make handoff`, the full sign-off run, the project's own checks, the floorplan check, the views check and the hand-off timing; `SIGNOFF_FLAGS=--release` applies the release bars, `--record` renews `runs/signoff.csv` |
 | `make own-checks` | the project's own checks on the final outputs |
+| `make check-views` | the hand-off views held to each other and to the database (`make check-views-cases` plants six faults) |
+| `make handoff-timing` | the hand-off netlist and parasitics timed in OpenSTA alone with the hand-off constraints, against sign-off (`make handoff-timing-cases` plants a fault) |
+| `make paths` | the ten worst setup paths at SS and hold paths at FF of a saved stage |
+| `make pin-table` | `doc/pins.rst` from the committed abstract |
 | `make layout-digest` | a digest of every saved stage's placement, to compare two builds |
 
 `build/` holds every generated file and can be a link to a cache folder.
