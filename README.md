@@ -36,7 +36,7 @@ and signed off under the release bars, but not by one command. The RTL is that o
 | SLVT share of cells | at most 35% | 3.7% | own check `vt-share`, same |
 | Static IR drop per rail, feed points on M7 | at most 3% | 2.04% VDD, 1.47% VSS (estimate: SRAM power is the fixed figures) | same |
 | Shapes above M7 in the GDS | none | none | own check `check-top-layer`, same |
-| DRC, ASAP7 deck | no rule beyond a stock block's | none in 156 of 304 windows (the run's draw and three more) | same, and `--seed` draws |
+| DRC, ASAP7 deck | no rule beyond a stock block's | none in 178 of 304 windows (the run's draw and five more) | same, and `--seed` draws |
 | Hand-off views agree with each other and the database | every check passes | all 13 pass, 6 of 6 planted faults caught | own check `check-views`, same |
 | Scan chains | 16 chains flush | 16 chains, 72 to 634 flip-flops, all flush | own check `scan-shift-sim`, same |
 | Control outputs after reset, four-state | never unknown | none unknown, RTL and netlist | own check `four-state-sim`, same |
@@ -57,20 +57,23 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`, `doc/design_revi
 model and its tests, the full-size RTL at `NUM_CLASSES` = 3 and its freeze with the outline, the
 testbench with its coverage and mutants, the proof of the class re-grant spacing on which two shaper
 flags rely, the stack set-up, the constraints of both modes, the flow to a routed GDS with its ECO, the
-whole sign-off from a clean checkout under the release bars with the project's own checks, and the
+sign-off under the release bars of a layout built from a clean checkout, with the project's own checks, and the
 hand-off: routed database, GDS, abstract, timing models of both modes at SS and FF, netlist, parasitics,
 constraints with every value resolved, scan chain order and the stack set-up script, with the
 integration notes (`doc/integration.rst`). The abstract, the four timing models and the two hand-off
 constraint files are committed under `handoff/` and held to the rebuilt ones by sign-off.
 
 Open:
+- No single `make signoff` from a clean checkout has passed at the release commit. The release build's
+  detailed route differed from the one the committed views came from, so its views were committed and
+  the passing sign-off ran on the same build afterwards (`runs/2026-12-23-release.rst`).
 - Detailed routing gives one of two layouts from the same placement and route guides, on one machine
   as across machines (`runs/2026-12-22-repeatability.rst`). Thread count and address randomization did
   not select the outcome, so the cause is not pinned and stands as an own row in `signoff/pending`. A
   rebuild that takes the other outcome fails `rebuilt` and needs its own sign-off before its views
   replace the committed ones; `make layout-digest` and the release record's digests show where a
   rebuild departs.
-- The DRC deck has seen 156 of the release layout's 304 windows; the rest was checked by the
+- The DRC deck has seen 178 of the release layout's 304 windows; the rest was checked by the
   router alone.
 - The queue channels are 12.85 um, which is what the 53% outline leaves, against about 14 um planned
   (`runs/2026-12-22-c3-place.rst`).
