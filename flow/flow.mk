@@ -243,9 +243,10 @@ paths:
 	  cat $(PATHS_REPORTS)/paths_$(PATHS_STAGE)_$$corner.txt; \
 	done
 
-# placement digest of every saved stage, to compare two builds
+# content, order and free-slot digests of every saved stage, to compare two
+# builds
 DIGEST_STAGES := 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place 4_cts 5_1_grt 5_route 6_final
 
 layout-digest:
-	@DIGEST_ODBS="$(wildcard $(addprefix $(FLOW_RESULTS)/,$(addsuffix .odb,$(DIGEST_STAGES)))) $(wildcard $(ECO_RESULTS)/6_final.odb)" \
+	@DIGEST_FILLER=FILLERxp5_ASAP7_75t_L DIGEST_ODBS="$(wildcard $(addprefix $(FLOW_RESULTS)/,$(addsuffix .odb,$(DIGEST_STAGES)))) $(wildcard $(ECO_RESULTS)/6_final.odb)" \
 	  openroad -no_init -no_splash -exit flow/layout_digest.tcl 2>&1 | grep -E ' instances '

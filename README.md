@@ -100,6 +100,6 @@ Python module, and Python 3 with pytest and numpy.
 | `make handoff-timing` | the hand-off netlist and parasitics timed in OpenSTA alone with the hand-off constraints, against sign-off (`make handoff-timing-cases` plants a fault) |
 | `make paths` | the ten worst setup paths at SS and hold paths at FF of a saved stage |
 | `make pin-table` | `doc/pins.rst` from the committed abstract |
-| `make layout-digest` | a digest of every saved stage's placement, to compare two builds |
+| `make layout-digest` | digests of every saved stage (placement, database order, free slots, routes), to compare two builds |
 
 `build/` holds every generated file and can be a link to a cache folder.
