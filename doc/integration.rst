@@ -231,14 +231,15 @@ the GDS's cell references are those of the database.
 Rebuilding the block
 --------------------
 
-``make signoff`` rebuilds every stage from a clean checkout. Three build machines have built the block
-from the same inputs, and the first made a slightly different layout from the two since, whose models
-differed from the committed ones in 993 entries at SS. The cause was not found
-(``runs/2026-12-22-repeatability.rst``). A rebuild is therefore compared with the signed-off layout in two
-ways: ``make layout-digest`` prints a placement digest of each saved stage, to be compared with the
-digests in the release record, and sign-off's ``rebuilt`` check fails when the rebuilt abstract, models or
-constraints differ from the committed ones. A rebuild that departs is a new layout and needs its own
-sign-off before its views replace the committed ones.
+``make signoff`` rebuilds every stage from a clean checkout. On the machine that built the release, two
+clean-checkout builds gave the same layout. Across machines the layout can differ, because it follows the
+database's order of free slots, which global placement leaves dependent on the machine while the
+placement itself is equal (``runs/2026-12-23-database-order.rst``). A rebuild is therefore compared with the
+signed-off layout in two ways. ``make layout-digest`` prints, for each saved stage, a placement digest and
+digests of the database order, the free slots and the routes, to be compared with the release record's.
+Sign-off's ``rebuilt`` check fails when the rebuilt abstract, models or constraints differ from the
+committed ones. A rebuild that departs is a new layout and needs its own sign-off before its views
+replace the committed ones.
 
 What sign-off did not check
 ---------------------------

@@ -107,3 +107,7 @@ digests in the run record of the release, and by sign-off's ``rebuilt`` check, w
 abstract, timing models and hand-off constraints to the committed ones (the integration notes, section
 Rebuilding the block). A rebuild whose routing parts from the release gives other views and needs its own
 sign-off.
+
+What selects the outcome was found later, outside the router. The two builds differ from placement on in
+the order of their free database slots, which the placement digest does not see
+(``2026-12-23-database-order``).

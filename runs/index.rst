@@ -160,3 +160,23 @@ leaves out the macros (8,333 um2), and utilization counts cells, taps and macros
      - 0 (router), 0 (deck, sampled windows)
      - 8,263
      - 58.6%
+   * - :doc:`database order <2026-12-23-database-order>`
+     - 00f4759
+     - clock tree, global route and track assignment from saved placements, and with a copy of the flow that puts the free slots in order
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`clean-checkout sign-off <2026-12-23-clean-signoff>`
+     - 3412e58
+     - one ``make signoff --release`` from a clean checkout, SIGNOFF PASS, the release layout rebuilt
+     - +26.8
+     - 0
+     - +6.3
+     - 0
+     - 0 (router), 0 (deck, sampled windows)
+     - 8,263
+     - 58.6%

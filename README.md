@@ -10,19 +10,18 @@ macros.
 
 ![routed layout, M4 to M7](runs/2026-12-23-release-routed.png)
 
-Release 1.0 is commit 00f4759. A clean checkout on an empty build folder built every stage to the ECO's
-GDS and the hand-off views with `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`. Its detailed route
-took the other of the router's two outcomes from the one the committed views came from, so `rebuilt`
-failed and the run was stopped. The views of that build were committed, and `make signoff` under the
-release bars then ran on the same build at 00f4759 and gave **SIGNOFF PASS** (31 checks, 3 not
-applicable), with the project's own checks, the floorplan check, the views check and the hand-off
-timing passing (`runs/2026-12-23-release.rst`). So the released layout was built from a clean checkout
-and signed off under the release bars, but not by one command. The RTL is that of the freeze, commit
-5210533. Unless a row says otherwise, every figure below comes from that sign-off.
+Release 1.0 is commit 00f4759. A clean checkout of commit 3412e58, whose build inputs are the release's,
+ran `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on an empty build folder and gave **SIGNOFF PASS**
+(31 checks, 3 not applicable) in that one command, with the project's own checks, the floorplan check, the
+views check and the hand-off timing passing (`runs/2026-12-23-clean-signoff.rst`). It rebuilt the released
+layout: `rebuilt` held its views to the committed ones, and its databases have the release build's
+digests at every stage. Later commits change records, documents and the `make layout-digest` report,
+which the build does not run. The RTL is that of the freeze, commit 5210533. Unless a row says otherwise,
+every figure below comes from that sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Full sign-off, both modes, SS, TT and FF, release bars | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, 3 not applicable | `runs/2026-12-23-release.rst` |
+| Full sign-off, both modes, SS, TT and FF, release bars, one `make signoff` from a clean checkout | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, 3 not applicable | `runs/2026-12-23-clean-signoff.rst` |
 | Setup slack, every mode and corner, extracted, 5% OCV | 0 or better | +26.8 ps (`func`, SS) | same |
 | Hold slack, every mode and corner | 0 or better | +6.3 ps (FF), +19.0 ps (SS) | same |
 | Hand-off views timed alone with the hand-off constraints | sign-off's figures | within 0.06 ps, both modes at SS and FF | own check `handoff-timing`, same |
@@ -57,22 +56,19 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`, `doc/design_revi
 model and its tests, the full-size RTL at `NUM_CLASSES` = 3 and its freeze with the outline, the
 testbench with its coverage and mutants, the proof of the class re-grant spacing on which two shaper
 flags rely, the stack set-up, the constraints of both modes, the flow to a routed GDS with its ECO, the
-sign-off under the release bars of a layout built from a clean checkout, with the project's own checks, and the
-hand-off: routed database, GDS, abstract, timing models of both modes at SS and FF, netlist, parasitics,
-constraints with every value resolved, scan chain order and the stack set-up script, with the
-integration notes (`doc/integration.rst`). The abstract, the four timing models and the two hand-off
+sign-off under the release bars by one `make signoff` from a clean checkout, with the project's own
+checks, and the hand-off: routed database, GDS, abstract, timing models of both modes at SS and FF,
+netlist, parasitics, constraints with every value resolved, scan chain order and the stack set-up
+script, with the integration notes (`doc/integration.rst`). The abstract, the four timing models and the two hand-off
 constraint files are committed under `handoff/` and held to the rebuilt ones by sign-off.
 
 Open:
-- No single `make signoff` from a clean checkout has passed at the release commit. The release build's
-  detailed route differed from the one the committed views came from, so its views were committed and
-  the passing sign-off ran on the same build afterwards (`runs/2026-12-23-release.rst`).
-- Detailed routing gives one of two layouts from the same placement and route guides, on one machine
-  as across machines (`runs/2026-12-22-repeatability.rst`). Thread count and address randomization did
-  not select the outcome, so the cause is not pinned and stands as an own row in `signoff/pending`. A
-  rebuild that takes the other outcome fails `rebuilt` and needs its own sign-off before its views
-  replace the committed ones; `make layout-digest` and the release record's digests show where a
-  rebuild departs.
+- The routed layout follows the order of the database's free slots, which global placement leaves
+  dependent on the machine while the placement itself is equal (`runs/2026-12-23-database-order.rst`).
+  On this machine two clean builds gave the same layout, but a build on another machine can route
+  differently, fail `rebuilt` and need its own sign-off. Putting the free slots in order before the clock
+  tree made three builds from different slot orders agree through track assignment. It gives a new
+  layout, so it waits for a release of its own, and the item stands as an own row in `signoff/pending`.
 - The DRC deck has seen 178 of the release layout's 304 windows; the rest was checked by the
   router alone.
 - The queue channels are 12.85 um, which is what the 53% outline leaves, against about 14 um planned
