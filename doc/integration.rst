@@ -248,7 +248,7 @@ Sign-off ran every check in both modes at SS, TT and FF. These parts of the bloc
 only in part:
 
 - The kit's DRC deck runs on windows of the die that sign-off draws, 61 of 304 in a run. The release
-  run and seven further draws on the release layout covered 195 of the 304 windows, with
+  run and nine further draws on the release layout covered 202 of the 304 windows, with
   no violation, and the rest was checked by the router alone, which reported none.
 - The SRAM macros have no drawn layout. DRC and LVS take them as their LEF pins, and their timing
   views are typical only, so timing, power and drop at the macros are estimates.

@@ -115,8 +115,8 @@ own, and its database compared by file checksum (the sha1 in the flow's log).
      - 3 threads, the release build's ``3_place.sdc``
      - 155b0c5b7ba7593c6085
 
-The step repeats to the byte from one database, at any thread count, and the free slots alone decide which
-of the two it writes. The main folder's ``3_place.sdc`` lists two derates in another order, which changes
+The step repeats to the byte from one database, at 3 and at 6 threads. The two placement databases agree
+in placement and order and differ in their free slots, and each gives its own clock tree database. The main folder's ``3_place.sdc`` lists two derates in another order, which changes
 nothing.
 
 Where the slots part

@@ -258,13 +258,21 @@ positions were read from the clipped window files that each run leaves.
      - seed 7
      - 61
      - 0 violations (123,246 markers)
+   * - release
+     - seed 8
+     - 61
+     - 0 violations (128,531 markers)
+   * - release
+     - seed 9
+     - 61
+     - 0 violations (131,364 markers)
    * - ECO trial of the margins run
      - seeds 1, 2 and 3
      - 61 each, 138 in all
      - 0 violations in each
 
-The eight draws of the release layout covered 195 of the 304 windows, 64%, with no violation. Seeds 4
-to 7 ran after the release, on the same build, seeds 6 and 7 beside the clean-checkout sign-off
+The ten draws of the release layout covered 202 of the 304 windows, 66%, with no violation. Seeds 4
+to 9 ran after the release, on the same build, seeds 6 to 9 beside the clean-checkout sign-off
 (``2026-12-23-clean-signoff``), whose own draw took the release run's windows. The draws of the ECO trial's layout fell on windows that the release
 layout's draws also covered. The windows never drawn hold the same kinds of cells, macros and straps as
 those drawn, and the router reported no violation over the whole die, but they were not checked by the
@@ -306,5 +314,5 @@ Not run
 -------
 
 The first run of the clean checkout was stopped after ``rebuilt`` failed, so its other checks did not
-run; they ran in the second run on the same build. The DRC deck did not run on the 109 windows that no draw
+run; they ran in the second run on the same build. The DRC deck did not run on the 102 windows that no draw
 reached. Detailed routing was not rerun at 8 threads to find what selects its outcome.

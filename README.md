@@ -35,7 +35,7 @@ every figure below comes from that sign-off.
 | SLVT share of cells | at most 35% | 3.7% | own check `vt-share`, same |
 | Static IR drop per rail, feed points on M7 | at most 3% | 2.04% VDD, 1.47% VSS (estimate: SRAM power is the fixed figures) | same |
 | Shapes above M7 in the GDS | none | none | own check `check-top-layer`, same |
-| DRC, ASAP7 deck | no rule beyond a stock block's | none in 195 of 304 windows (the run's draw and seven more) | same, and `--seed` draws (`runs/2026-12-23-release.rst`) |
+| DRC, ASAP7 deck | no rule beyond a stock block's | none in 202 of 304 windows (the run's draw and nine more) | same, and `--seed` draws (`runs/2026-12-23-release.rst`) |
 | Hand-off views agree with each other and the database | every check passes | all 13 pass, 6 of 6 planted faults caught | own check `check-views`, same |
 | Scan chains | 16 chains flush | 16 chains, 72 to 634 flip-flops, all flush | own check `scan-shift-sim`, same |
 | Control outputs after reset, four-state | never unknown | none unknown, RTL and netlist | own check `four-state-sim`, same |
@@ -69,7 +69,7 @@ Open:
   differently, fail `rebuilt` and need its own sign-off. Putting the free slots in order before the clock
   tree made three builds from different slot orders agree through track assignment. It gives a new
   layout, so it waits for a release of its own, and the item stands as an own row in `signoff/pending`.
-- The DRC deck has seen 195 of the release layout's 304 windows, and the rest was checked by the
+- The DRC deck has seen 202 of the release layout's 304 windows, and the rest was checked by the
   router alone.
 - The queue channels are 12.85 um, which is what the 53% outline leaves, against about 14 um planned
   (`runs/2026-12-22-c3-place.rst`).
