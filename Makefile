@@ -7,7 +7,7 @@ PYTHON ?= python3
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: test ci model-test bench mutants grant-spacing early signoff clean
+.PHONY: test ci model-test bench mutants grant-spacing early signoff eco-frozen clean
 
 # model and bench
 model-test:
@@ -54,6 +54,11 @@ signoff: handoff
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/quena_rcs || verdict=1; \
 	$(MAKE) --no-print-directory -k own-checks check-floorplan check-views handoff-timing || verdict=1; \
 	exit $$verdict
+
+# the ECO held to the routed base layout it starts from, in a configuration
+# of its own so that the release configuration stays as it is
+eco-frozen:
+	signoff run signoff/quena_rcs_eco.toml --only frozen --out build/signoff/eco_frozen
 
 clean:
 	rm -rf build/flow build/signoff build/platform build/platform.txt

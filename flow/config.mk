@@ -83,6 +83,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
 
+# spare cells for metal-only fixes, inserted after global placement once the
+# free slots are in order (doc/plan.rst, Spare cells)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_PITCH_UM = 20
+export SPARE_ISLAND_CELLS = INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI21x1 OAI21x1 AO22x1 BUFx2 DFFHQNx1 SDFHx1
+
 # clock tree
 # The tree's buffers and clock gates take the threshold flavour CLOCK_VT. An
 # LVT tree reached 366 ps at SS, above the 350 ps limit, and SLVT takes about
@@ -115,6 +121,11 @@ export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_$(CLOCK_VT)
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_$(CLOCK_VT)
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_$(CLOCK_VT)
 export MACRO_CLOCK_LEVELS_UP = 2
+# The calendar's event registers drive the write masks of all eight banks,
+# and from an SDFHx1 that net reached a 244 ps slew once routed (doc/plan.rst,
+# Calendar write path). They take the SDFHx3 before the tree is built.
+export STRONG_REGISTER_PATTERN = ^u_calendar\.slot_events
+export STRONG_REGISTER_CELL = SDFHx3_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER_GAP_UM = 2.5
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list BUFx12_ASAP7_75t_$(CLOCK_VT) -root_buf BUFx12_ASAP7_75t_$(CLOCK_VT) -apply_ndr none

@@ -1,3 +1,6 @@
+source [file join [file dirname [info script]] slot_order.tcl]
+order_free_slots
+
 # The platform estimates clock wires at 51 ohm/um, and the tree's upper
 # levels run on M5 at 19.
 set_wire_rc -clock -layer M5
@@ -24,3 +27,14 @@ foreach inst [$block getInsts] {
     $inst swapMaster $gate_master
   }
 }
+
+# stronger event registers
+set strong_master [[ord::get_db] findMaster $::env(STRONG_REGISTER_CELL)]
+set strong 0
+foreach inst [$block getInsts] {
+  if {[string match SDFHx1_* [[$inst getMaster] getName]] && [regexp $::env(STRONG_REGISTER_PATTERN) [string map {\\ {}} [$inst getName]]]} {
+    $inst swapMaster $strong_master
+    incr strong
+  }
+}
+utl::info FLW 954 "$strong registers sized to $::env(STRONG_REGISTER_CELL)"

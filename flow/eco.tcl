@@ -71,26 +71,24 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets whose pins changed or moved are found from the remembered pins. A
-# detailed route on this database with the other wires kept put new wires
-# on top of them (2.1 million markers after the first pass), so when any
-# net changed, every signal wire goes and the router starts again from the
-# global routes.
-set touched 0
+# Only nets whose pins changed or moved lose their wires, and the router
+# routes them again from their new global routes, keeping every other wire.
+set touched {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [pins_of $net]} {
-    incr touched
+    lappend touched $net
   }
 }
-utl::info FLW 970 "$touched nets changed"
-global_route -end_incremental
-if {$touched} {
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+utl::info FLW 970 "[llength $touched] nets changed"
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+}
+global_route -end_incremental
+if {[llength $touched]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 }
 filler_placement $::env(FILL_CELLS)

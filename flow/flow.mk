@@ -46,8 +46,8 @@ define record_inputs
 endef
 
 FLOORPLAN_INPUTS := flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable.tcl
-CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/scan_hold.tcl constraints/func.sdc
+PLACE_INPUTS := flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable.tcl flow/spares.tcl flow/slot_order.tcl
+CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/scan_hold.tcl flow/slot_order.tcl constraints/func.sdc
 GRT_INPUTS := flow/fastroute.tcl
 
 synth: platform
@@ -75,6 +75,9 @@ check-floorplan:
 
 # Each planted setting must make the floorplan check fail.
 FLOORPLAN_CASES := floorplan_top_layer_m8 floorplan_outline_moved
+# A functional register left out of the chains, beside the spares, which
+# must fail the check.
+FLOORPLAN_ODB_CASES := floorplan_unchained_register
 
 check-floorplan-cases:
 	@mkdir -p build/checks/cases
@@ -83,8 +86,17 @@ check-floorplan-cases:
 	  grep '^FAIL' build/checks/cases/$$case.log; \
 	  if grep -q '^FLOORPLAN CHECK FAIL' build/checks/cases/$$case.log; then caught=$$((caught + 1)); fi; \
 	done; \
-	echo "floorplan check cases: $$caught of $(words $(FLOORPLAN_CASES)) caught"; \
-	[ $$caught -eq $(words $(FLOORPLAN_CASES)) ]
+	for case in $(FLOORPLAN_ODB_CASES); do \
+	  CASE_ODB=$(FLOW_RESULTS)/3_place.odb CASE_OUT=build/checks/cases/$$case.odb \
+	    openroad -no_init -no_splash -exit tests/cases/$$case.tcl > build/checks/cases/$$case.log 2>&1; \
+	  FLOW_CONFIG=flow/config.mk FLOORPLAN_ODB=build/checks/cases/$$case.odb \
+	    SCAN_CHAINS=$(firstword $(wildcard $(FLOW_RESULTS)/scan_chains_placed.tcl) $(FLOW_RESULTS)/scan_chains.tcl) \
+	    openroad -no_init -exit $(CURDIR)/scripts/check_floorplan.tcl >> build/checks/cases/$$case.log 2>&1; \
+	  grep '^FAIL' build/checks/cases/$$case.log; \
+	  if grep -q '^FLOORPLAN CHECK FAIL' build/checks/cases/$$case.log; then caught=$$((caught + 1)); fi; \
+	done; \
+	echo "floorplan check cases: $$caught of $(words $(FLOORPLAN_CASES) $(FLOORPLAN_ODB_CASES)) caught"; \
+	[ $$caught -eq $(words $(FLOORPLAN_CASES) $(FLOORPLAN_ODB_CASES)) ]
 
 cts: place
 	$(call restart_if_changed,4_1_cts.odb,$(CTS_INPUTS))

@@ -132,8 +132,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
     $tail disconnect
     $tail connect $previous
   }
-  foreach net [lsort -unique $old_nets] {
-    incr removed [remove_dangling $net]
+  foreach name [lsort -unique [lmap net $old_nets { $net getName }]] {
+    incr removed [remove_dangling [$block findNet $name]]
   }
 
   set names [lmap inst $order_list { $inst getName }]

@@ -116,7 +116,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 close $record
 
-foreach net [lsort -unique $tie_nets] {
+# Nets go in name order, since the order of removal decides which free
+# slots later objects take.
+foreach name [lsort -unique [lmap net $tie_nets { $net getName }]] {
+  set net [$block findNet $name]
   if {[llength [$net getBTerms]]} continue
   set loads 0
   foreach iterm [$net getITerms] {

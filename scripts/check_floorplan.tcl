@@ -322,9 +322,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
   if {$chain < 15} { lappend core_lengths [llength $registers] }
   incr chained [llength $registers]
 }
+# Spare cells stay out of the chains and are counted apart.
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
 set scan_registers 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_registers }
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} { incr scan_registers }
 }
 check {$chained == $scan_registers} "every scan register is in exactly one chain ($chained chained, $scan_registers registers)"
 check {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1} \
@@ -332,9 +336,32 @@ check {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_leng
 set unswapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && ![$master isBlock] && ![regexp {^(SDFH|ICG)} [$master getName]]} { incr unswapped }
+  if {[$master isSequential] && ![$master isBlock] && ![regexp {^(SDFH|ICG)} [$master getName]] && ![is_spare $inst]} { incr unswapped }
 }
 check {$unswapped == 0} "every register is a scan register ($unswapped left)"
+
+# spare cells
+set chained_names {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  foreach name [dict get $scan_chain($chain) registers] { dict set chained_names $name 1 }
+}
+set spares 0
+set faults {}
+foreach inst [$block getInsts] {
+  if {![is_spare $inst]} continue
+  incr spares
+  if {[dict exists $chained_names [$inst getName]]} { lappend faults "[$inst getName] in a chain" }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && ![string match TIE* [[$inst getMaster] getName]]} { lappend faults "[$inst getName] output connected" }
+    } elseif {$net eq "NULL" || ![string match spare_*_tie_low [$net getName]]} {
+      lappend faults "[$inst getName]/[[$iterm getMTerm] getName] not tied"
+    }
+  }
+}
+check {$spares > 0 && ![llength $faults]} "$spares spare cells, inputs tied low, outputs open, none in a chain [lrange $faults 0 2]"
 
 puts [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures)" : "FLOORPLAN CHECK PASS"}]
 exit [expr {$failures ? 1 : 0}]
