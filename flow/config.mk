@@ -87,6 +87,7 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
 # free slots are in order (doc/plan.rst, Spare cells)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 export SPARE_PITCH_UM = 20
+export SPARE_MACRO_CLEARANCE_UM = 4
 export SPARE_ISLAND_CELLS = INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI21x1 OAI21x1 AO22x1 BUFx2 DFFHQNx1 SDFHx1
 
 # clock tree

@@ -30,9 +30,9 @@ foreach master $island_masters {
 set island_width [expr {$island_width / 2 + [$tie_master getWidth] + 4 * $site_width}]
 set island_height [expr {2 * $row_height}]
 
-# Islands stay clear of the macros' keep-outs by 2 um more, and out of the
-# head bands unless they belong to one.
-set clearance [expr {round(($::env(MACRO_ROWS_HALO_X) + 2) * $dbu)}]
+# Islands stay clear of the macros by their keep-out and 2 um more, and out
+# of the head bands unless they belong to one.
+set clearance [expr {round($::env(SPARE_MACRO_CLEARANCE_UM) * $dbu)}]
 set blocked {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
