@@ -23,40 +23,41 @@ foreach name $::env(SPARE_ISLAND_CELLS) {
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 
 # An island is two rows of cells, about half the island's cell width long.
-set island_width 0
+set ::spare_island_width 0
 foreach master $island_masters {
-  incr island_width [$master getWidth]
+  incr ::spare_island_width [$master getWidth]
 }
-set island_width [expr {$island_width / 2 + [$tie_master getWidth] + 4 * $site_width}]
-set island_height [expr {2 * $row_height}]
+set ::spare_island_width [expr {$::spare_island_width / 2 + [$tie_master getWidth] + 4 * $site_width}]
+set ::spare_island_height [expr {2 * $row_height}]
 
 # Islands stay clear of the macros by their keep-out and 2 um more, and out
 # of the head bands unless they belong to one.
 set clearance [expr {round($::env(SPARE_MACRO_CLEARANCE_UM) * $dbu)}]
-set blocked {}
+set ::spare_blocked {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+  lappend ::spare_blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
     [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
 }
 set bands {}
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
   lappend bands [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  lappend blocked [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+  lappend ::spare_blocked [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
 }
 
 proc island_fits {x y} {
-  global blocked core island_width island_height dbu
+  set core [[ord::get_db_block] getCoreArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set edge [expr {2 * $dbu}]
   if {$x < [$core xMin] + $edge || $y < [$core yMin] + $edge || \
-      $x + $island_width > [$core xMax] - $edge || $y + $island_height > [$core yMax] - $edge} {
+      $x + $::spare_island_width > [$core xMax] - $edge || $y + $::spare_island_height > [$core yMax] - $edge} {
     return 0
   }
-  foreach box $blocked {
+  foreach box $::spare_blocked {
     lassign $box left bottom right top
-    if {$x < $right && $x + $island_width > $left && $y < $top && $y + $island_height > $bottom} {
+    if {$x < $right && $x + $::spare_island_width > $left && $y < $top && $y + $::spare_island_height > $bottom} {
       return 0
     }
   }
@@ -65,9 +66,9 @@ proc island_fits {x y} {
 
 # Returns the nearest free place to a point, in steps of 1 um out to 30 um.
 proc nearest_fit {x y} {
-  global dbu island_width island_height
-  set x [expr {round($x - $island_width / 2)}]
-  set y [expr {round($y - $island_height / 2)}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {round($x - $::spare_island_width / 2)}]
+  set y [expr {round($y - $::spare_island_height / 2)}]
   for {set reach 0} {$reach <= 30} {incr reach} {
     set best ""
     for {set dx -$reach} {$dx <= $reach} {incr dx} {
@@ -91,8 +92,8 @@ set anchors {}
 set pitch [expr {round($::env(SPARE_PITCH_UM) * $dbu)}]
 for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
   for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-    set x0 [expr {$x - $island_width / 2}]
-    set y0 [expr {$y - $island_height / 2}]
+    set x0 [expr {$x - $::spare_island_width / 2}]
+    set y0 [expr {$y - $::spare_island_height / 2}]
     if {[island_fits $x0 $y0]} {
       lappend anchors [list grid $x0 $y0 ""]
     }
@@ -129,16 +130,16 @@ foreach {unit pattern} $units {
     }
     lappend anchors [list $unit {*}$place ""]
     # The next island of the same unit must not land on this one.
-    lappend blocked [list [lindex $place 0] [lindex $place 1] \
-      [expr {[lindex $place 0] + $island_width + 2 * $dbu}] [expr {[lindex $place 1] + $island_height + $dbu}]]
+    lappend ::spare_blocked [list [lindex $place 0] [lindex $place 1] \
+      [expr {[lindex $place 0] + $::spare_island_width + 2 * $dbu}] [expr {[lindex $place 1] + $::spare_island_height + $dbu}]]
   }
 }
 
 foreach band $bands {
   lassign $band name left bottom right top
   foreach fraction {0.25 0.75} {
-    set x [expr {round($left + $fraction * ($right - $left) - $island_width / 2)}]
-    set y [expr {round(($bottom + $top) / 2 - $island_height / 2)}]
+    set x [expr {round($left + $fraction * ($right - $left) - $::spare_island_width / 2)}]
+    set y [expr {round(($bottom + $top) / 2 - $::spare_island_height / 2)}]
     lappend anchors [list $name $x $y $name]
   }
 }
