@@ -154,3 +154,58 @@ reference model and the testbench against the design as it stood.
 The reference model also showed that the setting which finding R4 called compliant (Q = 3.0 on eight ports
 at I = 80) reserves 0.3000 slots a cycle, above the 0.2997 that the front panel leaves, so the front-panel
 backlog grows without bound. The burst run uses Q = 2.988 instead.
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1 (spare cells, a layout that does not depend on the machine, an ECO that keeps
+the routed wires) was reviewed in the same way before the flow was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - The floorplan check counts every SDFH cell as a chain member and every register as a scan
+       register, so a spare flip-flop kept out of the chains fails it and ``make signoff`` with it. A
+       dont_touch spare flip-flop also stops the tree builder.
+     - serious
+     - The check counts ``spare_*`` cells apart and holds them to tied inputs, open outputs and no
+       chain. The spare flip-flops take no dont_touch.
+     - ``make check-floorplan-cases``: the planted unchained register ``floorplan_unchained_register``
+       fails the check with the spares present
+   * - R15
+     - Spares with tied inputs and open outputs raise no structure finding, and an ``allow`` entry that
+       matches nothing fails ``structure``.
+     - serious
+     - No entry is added unless a run reports the finding.
+     - ``structure`` in the full sign-off of the 1.1 layout
+   * - R16
+     - Put in the release configuration, ``frozen`` would run in every release, and its start database
+       is not in the repository.
+     - serious
+     - A second configuration, ``signoff/quena_rcs_eco.toml``, includes the release one and adds
+       ``[frozen]`` against the routed base database of the same build. Unchanged cells are locked
+       around the ECO's detailed placement. A later ECO starts from the final database rebuilt from
+       the release commit and checked by its digest (integration notes, ECO procedure).
+     - ``make eco-frozen``
+   * - R17
+     - Spares, their ties and any placement change alter the database before the tree, and cells
+       created before the slots are put in order take them unordered, so a proof of the order made
+       before the spares proves the wrong flow.
+     - serious
+     - The spares are inserted in the step that puts the slots in order, after it, and the comparison
+       of builds from three free-slot orders runs on the final flow.
+     - ``make layout-digest`` on three builds through the ECO's final database
+   * - R18
+     - The DRC check draws 61 of the 304 windows, weighted by their wiring, so drawing every window
+       cannot finish in a session.
+     - serious
+     - At least sixteen plain seeds, the union of their windows recorded, and every window never drawn
+       listed with its wiring and the router's whole-die check named as what covered it.
+     - ``signoff run --only drc --seed N`` on the 1.1 layout

@@ -432,6 +432,83 @@ stitched by location after global placement and reordered after the clock tree. 
 synchronizer's first stage. SDFH has only an inverted output, so each chain's inversion is recorded with
 its order.
 
+Spare cells
+-----------
+
+The layout carries spare cells so that a late functional fix can be made in the metal layers alone. They
+are set in islands of twelve, each with its own tie cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per island
+     - Use in a fix
+   * - ``INVx2``
+     - 2
+     - inversion, select of a mux
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any two-input function, with the inverters
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - an added term in an enable or a clear
+   * - ``AO22x1``
+     - 1
+     - a 2:1 mux with one inverter on the select, since the kit has no mux cell
+   * - ``BUFx2``
+     - 1
+     - a repeater or a delay on a hold path
+   * - ``DFFHQNx1``
+     - 1
+     - a plain register
+   * - ``SDFHx1``
+     - 1
+     - a register that a fix adds to a chain
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the island low
+
+The islands lie on a 20 um grid over the standard-cell area, wherever an island clears the macros'
+keep-outs by 2 um and stays out of the head bands, so that no point of the rows is more than about 20 um of
+wire from one. The units that a late fix most often touches get two more islands each, 6 um either side
+of the centroid of their registers: the arbiter, the shaper, the calendar, whose registers are mostly its
+write logic, the output registers (``fp_desc`` and ``ms_desc``), and the APB file (``u_apb`` and
+``u_regs``). Each head band takes two islands inside it, at a quarter and three quarters of its width, as
+members of the band's region. The count is about 1% of the standard cells, the usual figure. A fix rarely
+needs more than a few gates and a register in one place, and twelve cells within 20 um cover that
+anywhere in the rows, with twice as many near the units above.
+
+``flow/spares.tcl`` inserts the islands after global placement, and detailed placement then legalizes them
+with the rest. Their names are ``spare_N_CELL_K`` and ``spare_N_tie``, with ``N`` the island. Every
+input, the flip-flops' clock pins too, is on the island's tie net ``spare_N_tie_low``, and every output is
+left open. The gates, the tie cells and the tie nets are dont_touch. The flip-flops are not, because a
+dont_touch register stops the tree builder. No repair reaches them, since their clock pin is tied and
+their outputs are open. The spares are in no scan chain, and the floorplan check counts them apart from
+the functional registers.
+
+Repeatable layout
+-----------------
+
+A new net or instance takes the slot in the database that the last deleted one left, and detailed
+routing takes the nets in database order. Global placement leaves the order of the free slots dependent
+on the machine and the thread count, so two builds with equal placements can route differently. The
+step that inserts the spares first fills every free net and instance slot and hands them back from the
+highest, so that the objects created after it take the slots in a fixed order. The same is done before
+the clock tree. The scan steps remove nets in name order.
+
+Calendar write path
+-------------------
+
+Each of the calendar's event registers (``slot_events``) drives the write mask of all eight banks when a
+slot is cleared, and the path then passes ten cells before the macro's 50 ps setup, against a macro clock
+that is about 43 ps early for the macros' input hold. In release 1.0 the register was an SDFHx1 driving
+18.8 fF with a 244 ps slew after routing, and the routed base layout missed setup by 23.5 ps on it
+(record ``runs/2026-12-22-margins.rst``). The placement and global-route estimates of that net left it
+more than 20 ps inside the repair margin, so repair did not act, and the scan flip-flops' larger sizes are
+kept from repair with the rest of the SDF cells. The flow therefore gives the 40 event registers the
+SDFHx3 before the tree is built.
+
 Stack set-up
 ------------
 

@@ -71,24 +71,29 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Only nets whose pins changed or moved lose their wires, and the router
-# routes them again from their new global routes, keeping every other wire.
-set touched {}
+# Nets whose pins changed or moved are found from the remembered pins. The
+# detailed router does not accept the kept wires as it reads them back: with
+# only the changed nets' wires destroyed, its first pass reported 2.17
+# million violations over the whole die (Rect Only, Min Area, Short), where
+# the base route had ended with none.
+# So when any net changed, every signal wire goes and the router starts
+# again from the global routes, which the incremental global route keeps
+# for every net it did not touch.
+set touched 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [pins_of $net]} {
-    lappend touched $net
+    incr touched
   }
 }
-utl::info FLW 970 "[llength $touched] nets changed"
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
+utl::info FLW 970 "$touched nets changed"
+global_route -end_incremental
+if {$touched} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
   }
-}
-global_route -end_incremental
-if {[llength $touched]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 }
 filler_placement $::env(FILL_CELLS)
