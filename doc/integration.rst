@@ -180,6 +180,27 @@ its CLK to GCLK arc has a condition on ``SE`` that OpenSTA takes as always true 
 The stack set-up script removes that condition from the arc. The chip must time the shift mode with the
 Liberty of the stack set-up, or with the same change made.
 
+Spare cells
+-----------
+
+The layout carries 576 spare cells in 48 islands for metal-only fixes. Each island holds two ``INVx2``,
+two ``NAND2x1`` and two ``NOR2x1`` cells, one ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``BUFx2``,
+``DFFHQNx1`` and ``SDFHx1``, and a ``TIELOx1`` that holds all their inputs low. The kit has no mux cell,
+so a 2:1 mux is an ``AO22x1`` with an inverter on its select. Islands 0 to 29 lie on a 20 um grid over the
+rows. Islands 30 to 39 lie beside the arbiter, the shaper, the calendar, the output registers and the APB
+file, two each in that order, and islands 40 to 47 lie inside head bands 0 to 3, two each.
+``doc/spares.rst`` lists every island with its place, generated from the final layout by
+``make spare-table``.
+
+A cell is named ``spare_N_TYPE_K`` (``N`` the island, ``TYPE`` the type in lower case, ``K`` its place in
+the island), the tie cell ``spare_N_tie`` and its net ``spare_N_tie_low``. The gates, the tie cells and
+the tie nets are dont_touch, so repair leaves them as they are. The flip-flops are not, because a
+dont_touch register stops the tree builder. Their clock pins are on the tie net and their outputs are
+open, so no repair reaches them either. A fix takes a spare's pins off the tie net and onto its own nets.
+A spare flip-flop's clock pin then goes to a leaf net of its domain near the island. The spares are in no
+scan chain: a fix that adds a register to a chain uses the ``SDFHx1`` and records the new order in the
+scan chain file.
+
 Hand-off views
 --------------
 
@@ -240,6 +261,25 @@ digests of the database order, the free slots and the routes, to be compared wit
 Sign-off's ``rebuilt`` check fails when the rebuilt abstract, models or constraints differ from the
 committed ones. A rebuild that departs is a new layout and needs its own sign-off before its views
 replace the committed ones.
+
+ECO procedure
+-------------
+
+The flow's last stage, ``flow/eco.tcl``, repairs the routed base layout (``base/6_final.odb``) on its own
+extracted parasitics, one extraction a corner, and writes the final layout in the ``eco`` variant. Cells
+that repair leaves as they are stay locked through its detailed placement, so only new and resized cells
+move. The global route is incremental, so the routes of untouched nets are kept. The detailed router then
+routes every signal wire again from those routes. With only the changed nets' wires removed, the router
+did not accept the kept wires as it read them back, and reported 2.17 million violations after its first
+pass on the layout of release 1.0. ``make eco-frozen`` holds the final layout to the base with sign-off's
+``frozen`` check, in the configuration ``signoff/quena_rcs_eco.toml``: placement, pins and outline kept.
+
+A later metal-only fix starts from the final layout of the release. The repository holds no database, so
+the start is rebuilt from a clean checkout of the release commit with ``make handoff``, and
+``make layout-digest`` must then give the release record's digests for ``eco/6_final`` (placement, order
+and routes). A start with other digests is another layout and is not used. The fix is a script on that
+database with the spares above, and its own sign-off configuration adds ``[frozen]`` with the start and
+the base layers kept.
 
 What sign-off did not check
 ---------------------------

@@ -506,7 +506,7 @@ that is about 43 ps early for the macros' input hold. In release 1.0 the registe
 18.8 fF with a 244 ps slew after routing, and the routed base layout missed setup by 23.5 ps on it
 (record ``runs/2026-12-22-margins.rst``). The placement and global-route estimates of that net left it
 more than 20 ps inside the repair margin, so repair did not act, and the scan flip-flops' larger sizes are
-kept from repair with the rest of the SDF cells. The flow therefore gives the 40 event registers the
+kept from repair with the rest of the SDF cells. The flow therefore gives the 32 event registers (one for each bucket) the
 SDFHx3 before the tree is built.
 
 Stack set-up

@@ -16,7 +16,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: layout-digest paths check-views check-views-cases pin-table handoff-timing handoff-timing-cases platform synth floorplan place placed-timing check-floorplan check-floorplan-cases cts grt route gds eco final handoff ir-estimate picture picture-routed
+.PHONY: layout-digest paths check-views check-views-cases pin-table spare-table handoff-timing handoff-timing-cases platform synth floorplan place placed-timing check-floorplan check-floorplan-cases cts grt route gds eco final handoff ir-estimate picture picture-routed
 
 # The copy keeps the kit's file times, so the script's own report marks when
 # it was built.
@@ -220,6 +220,11 @@ check-views-cases:
 	done; \
 	echo "views check cases: $$caught of $(words $(VIEW_CASES)) caught"; \
 	[ $$caught -eq $(words $(VIEW_CASES)) ]
+
+# spare cells of the final layout, for the integration notes
+spare-table:
+	SPARE_ODB=$(firstword $(wildcard $(ECO_RESULTS)/6_final.odb) $(FLOW_RESULTS)/6_final.odb) SPARE_RST=doc/spares.rst \
+	  openroad -no_init -no_splash -exit scripts/spare_table.tcl
 
 # pin table of the committed abstract, for the integration notes
 pin-table:

@@ -346,10 +346,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
   foreach name [dict get $scan_chain($chain) registers] { dict set chained_names $name 1 }
 }
 set spares 0
+set ties 0
 set faults {}
 foreach inst [$block getInsts] {
   if {![is_spare $inst]} continue
-  incr spares
+  if {[string match TIE* [[$inst getMaster] getName]]} { incr ties } else { incr spares }
   if {[dict exists $chained_names [$inst getName]]} { lappend faults "[$inst getName] in a chain" }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
@@ -361,7 +362,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-check {$spares > 0 && ![llength $faults]} "$spares spare cells, inputs tied low, outputs open, none in a chain [lrange $faults 0 2]"
+check {$spares > 0 && ![llength $faults]} "$spares spare cells and $ties tie cells, inputs tied low, outputs open, none in a chain [lrange $faults 0 2]"
 
 puts [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures)" : "FLOORPLAN CHECK PASS"}]
 exit [expr {$failures ? 1 : 0}]
