@@ -178,13 +178,14 @@ the routed wires) was reviewed in the same way before the flow was changed.
      - The check counts ``spare_*`` cells apart and holds them to tied inputs, open outputs and no
        chain. The spare flip-flops take no dont_touch.
      - ``make check-floorplan-cases``: the planted unchained register ``floorplan_unchained_register``
-       fails the check with the spares present
+       fails the check with the spares present (``2026-12-23-spares``)
    * - R15
      - Spares with tied inputs and open outputs raise no structure finding, and an ``allow`` entry that
        matches nothing fails ``structure``.
      - serious
-     - No entry is added unless a run reports the finding.
-     - ``structure`` in the full sign-off of the 1.1 layout
+     - No entry is added unless a run reports the finding. None was reported, so none was added.
+     - ``structure`` on the placed spares and in the sign-off of the first 1.1 build, 7 of 7 with the
+       two existing entries (``2026-12-23-spares``)
    * - R16
      - Put in the release configuration, ``frozen`` would run in every release, and its start database
        is not in the repository.
@@ -193,7 +194,7 @@ the routed wires) was reviewed in the same way before the flow was changed.
        ``[frozen]`` against the routed base database of the same build. Unchanged cells are locked
        around the ECO's detailed placement. A later ECO starts from the final database rebuilt from
        the release commit and checked by its digest (integration notes, ECO procedure).
-     - ``make eco-frozen``
+     - ``make eco-frozen``: 3 of 3, no start cell moved or removed (``2026-12-23-spares``)
    * - R17
      - Spares, their ties and any placement change alter the database before the tree, and cells
        created before the slots are put in order take them unordered, so a proof of the order made
@@ -201,11 +202,14 @@ the routed wires) was reviewed in the same way before the flow was changed.
      - serious
      - The spares are inserted in the step that puts the slots in order, after it, and the comparison
        of builds from three free-slot orders runs on the final flow.
-     - ``make layout-digest`` on three builds through the ECO's final database
+     - ``make layout-digest`` on three builds of the flow (``2026-12-23-slot-order``): another thread
+       count gave the same layout through the routed base; slots shuffled before global placement did
+       not, so the ordering is to run before that step too, and the comparison is to be repeated
    * - R18
      - The DRC check draws 61 of the 304 windows, weighted by their wiring, so drawing every window
        cannot finish in a session.
      - serious
      - At least sixteen plain seeds, the union of their windows recorded, and every window never drawn
        listed with its wiring and the router's whole-die check named as what covered it.
-     - ``signoff run --only drc --seed N`` on the 1.1 layout
+     - ``signoff run --only drc --seed N`` on the 1.1 layout; the first build's run and two draws so far
+       (``2026-12-23-spares``)

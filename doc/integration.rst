@@ -252,34 +252,16 @@ the GDS's cell references are those of the database.
 Rebuilding the block
 --------------------
 
-``make signoff`` rebuilds every stage from a clean checkout. On the machine that built the release, two
-clean-checkout builds gave the same layout. Across machines the layout can differ, because it follows the
-database's order of free slots, which global placement leaves dependent on the machine while the
-placement itself is equal (``runs/2026-12-23-database-order.rst``). A rebuild is therefore compared with the
-signed-off layout in two ways. ``make layout-digest`` prints, for each saved stage, a placement digest and
-digests of the database order, the free slots and the routes, to be compared with the release record's.
-Sign-off's ``rebuilt`` check fails when the rebuilt abstract, models or constraints differ from the
-committed ones. A rebuild that departs is a new layout and needs its own sign-off before its views
-replace the committed ones.
-
-ECO procedure
--------------
-
-The flow's last stage, ``flow/eco.tcl``, repairs the routed base layout (``base/6_final.odb``) on its own
-extracted parasitics, one extraction a corner, and writes the final layout in the ``eco`` variant. Cells
-that repair leaves as they are stay locked through its detailed placement, so only new and resized cells
-move. The global route is incremental, so the routes of untouched nets are kept. The detailed router then
-routes every signal wire again from those routes. With only the changed nets' wires removed, the router
-did not accept the kept wires as it read them back, and reported 2.17 million violations after its first
-pass on the layout of release 1.0. ``make eco-frozen`` holds the final layout to the base with sign-off's
-``frozen`` check, in the configuration ``signoff/quena_rcs_eco.toml``: placement, pins and outline kept.
-
-A later metal-only fix starts from the final layout of the release. The repository holds no database, so
-the start is rebuilt from a clean checkout of the release commit with ``make handoff``, and
-``make layout-digest`` must then give the release record's digests for ``eco/6_final`` (placement, order
-and routes). A start with other digests is another layout and is not used. The fix is a script on that
-database with the spares above, and its own sign-off configuration adds ``[frozen]`` with the start and
-the base layers kept.
+``make signoff`` rebuilds every stage from a clean checkout. Release 1.0's layout follows the database's
+order of free slots, which global placement leaves dependent on the machine while the placement itself
+is equal (``runs/2026-12-23-database-order.rst``), so it is rebuilt from its own commit (00f4759), and a
+rebuild on another machine can route differently. The flow on main puts the free slots in order after
+global placement and before the tree, so that the layout follows only the inputs
+(``runs/2026-12-23-slot-order.rst``). A rebuild is compared with the signed-off layout in two ways.
+``make layout-digest`` prints, for each saved stage, a placement digest and digests of the database
+order, the free slots and the routes, to be compared with the release record's. Sign-off's ``rebuilt``
+check fails when the rebuilt abstract, models or constraints differ from the committed ones. A rebuild
+that departs is a new layout and needs its own sign-off before its views replace the committed ones.
 
 What sign-off did not check
 ---------------------------

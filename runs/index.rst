@@ -180,3 +180,33 @@ leaves out the macros (8,333 um2), and utilization counts cells, taps and macros
      - 0 (router), 0 (deck, sampled windows)
      - 8,263
      - 58.6%
+   * - :doc:`ECO with kept wires <2026-12-23-eco-kept-wires>`
+     - 00f4759
+     - ECO on the release's routed base with only the changed nets' wires removed, stopped at 2.17 million router violations; a plain detailed route of the unchanged base stopped on DRT-1231
+     -
+     -
+     -
+     -
+     - 2,168,285 (router, first pass)
+     -
+     -
+   * - :doc:`spares <2026-12-23-spares>`
+     - 8eb7d1d
+     - first build of the 1.1 flow (spare cells, ordered free slots, SDFHx3 event registers) to the ECO and hand-off views, then ``make signoff``: SIGNOFF FAIL on clock slew at TT
+     - +23.9
+     - 0
+     - +7.5
+     - 0
+     - 0 (router), 0 (deck, sampled windows)
+     - 8,337
+     - 58.9%
+   * - :doc:`free-slot orders <2026-12-23-slot-order>`
+     - 75f89b9
+     - two more builds of the 1.1 flow, one with step 3_1 at ``NUM_CORES=4`` and one from a placement whose free slots were shuffled, compared stage by stage with the first
+     -
+     -
+     -
+     -
+     -
+     -
+     -

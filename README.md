@@ -43,6 +43,35 @@ every figure below comes from that sign-off.
 | Cells | about 50,000 | 51,634 synthesized (C = 3) | same |
 | CI (`.ci/run`, clean clone, empty home) | about 20 minutes | 7 of 7 in 22.4 min | trial of cddc010 |
 
+## Release 1.1 in progress
+
+Release 1.1 adds 576 spare cells in 48 islands for metal-only fixes, puts the database's free slots in
+order so that the layout no longer depends on the machine, and gives the calendar's event registers the
+SDFHx3 so that the routed base layout meets setup before the ECO. Its flow is on main, and the committed
+views under `handoff/` are those of its first build, which was not made from a clean checkout
+(`runs/2026-12-23-spares.rst`, views and sign-off at commit 5093d40 with the views added). That build's
+sign-off gave **SIGNOFF FAIL**, with 30 checks passing and `clocks` failing:
+
+| Figure | Limit | 1.1 build |
+|---|---|---|
+| Setup slack, routed base before the ECO | | +35.0 ps (release 1.0: -23.5 ps) |
+| Setup slack after the ECO (`func`, SS) | 0 or better | +23.9 ps |
+| Hold slack after the ECO | 0 or better | +7.5 ps (FF), +22.9 ps (SS) |
+| Clock slew at TT | at most 60 ps | 62.2 ps at 6 of 9,578 clock pins, one gated leaf net (miss) |
+| Mean `clk` arrival at SS | | 259.7 ps |
+| Static IR drop | at most 3% | 2.04% (12.9 mV), an estimate |
+| Power | | 116.1 mW, an estimate |
+| DRC, the run's own draw | none | none in 61 windows |
+| ECO against the routed base (`make eco-frozen`) | placement, pins, outline kept | `frozen` passes: 98 cells added, 1 resized, 0 moved, 32,242 nets rerouted |
+
+The ECO still routes every signal wire again, because the detailed router did not accept the kept
+wires (`runs/2026-12-23-eco-kept-wires.rst`). Of three builds from different free-slot orders
+(`runs/2026-12-23-slot-order.rst`), one with step 3_1 at another thread count gave the same layout
+through the routed base, and one whose free slots were shuffled before global placement did not, since
+global placement keeps buffers in slots taken before the ordering step. Release 1.1 still needs the clock slew fixed, two clean-checkout
+`make signoff SIGNOFF_FLAGS=--release` runs that agree, and its DRC draws. Until then release 1.0, above,
+is the signed-off layout. It is rebuilt from a checkout of commit 00f4759.
+
 Timing and power rest on the SRAMs' typical-only Liberty views and fixed array power, so they are
 estimates. The RTL is frozen at commit 5210533 with `NUM_CLASSES` = 3 and 51,634 synthesized cells, and
 the outline with it: die 187.361 x 156.488 um (29,319.7 um2), core 185.166 x 154.170 um, the outline that
@@ -63,14 +92,13 @@ script, with the integration notes (`doc/integration.rst`). The abstract, the fo
 constraint files are committed under `handoff/` and held to the rebuilt ones by sign-off.
 
 Open:
-- The routed layout follows the order of the database's free slots, which global placement leaves
-  dependent on the machine while the placement itself is equal (`runs/2026-12-23-database-order.rst`).
-  On this machine two clean builds gave the same layout, but a build on another machine can route
-  differently, fail `rebuilt` and need its own sign-off. Putting the free slots in order before the clock
-  tree made three builds from different slot orders agree through track assignment. It gives a new
-  layout, so it waits for a release of its own, and the item stands as an own row in `signoff/pending`.
-- The DRC deck has seen 202 of the release layout's 304 windows, and the rest was checked by the
-  router alone.
+- Release 1.1 (above). The first build of its flow misses the clock slew bar at TT on one gated leaf net,
+  which stands in `signoff/pending` as `clocks`. The free-slot ordering waits for two clean builds that
+  agree, and stands there as `layout_repeatability`.
+- The ECO cannot keep the routed wires with the installed detailed router, so it routes every signal
+  wire again, keeping placement and global routes.
+- The DRC deck has seen 202 of release 1.0's 304 windows, and the rest was checked by the router
+  alone.
 - The queue channels are 12.85 um, which is what the 53% outline leaves, against about 14 um planned
   (`runs/2026-12-22-c3-place.rst`).
 - Timing, power and drop at the SRAMs rest on typical-only views and fixed array power, so they are
@@ -97,5 +125,7 @@ Python module, and Python 3 with pytest and numpy.
 | `make paths` | the ten worst setup paths at SS and hold paths at FF of a saved stage |
 | `make pin-table` | `doc/pins.rst` from the committed abstract |
 | `make layout-digest` | digests of every saved stage (placement, database order, free slots, routes), to compare two builds |
+| `make eco-frozen` | sign-off's `frozen` check of the ECO against the routed base layout (`signoff/quena_rcs_eco.toml`) |
+| `make spare-table` | `doc/spares.rst` from the final layout |
 
 `build/` holds every generated file and can be a link to a cache folder.
