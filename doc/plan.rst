@@ -493,11 +493,10 @@ Repeatable layout
 A new net or instance takes the slot in the database that the last deleted one left, and detailed
 routing takes the nets in database order. Global placement leaves the order of the free slots dependent
 on the machine and the thread count, so two builds with equal placements can route differently. The
-step that inserts the spares first fills every free net and instance slot and hands them back from the
-highest, so that the objects created after it take the slots in a fixed order. The same is done before
-the clock tree. The scan steps remove nets in name order. Buffers that global placement creates and
-keeps take their slots before the step, so free slots shuffled ahead of global placement still change
-the layout (``runs/2026-12-23-slot-order.rst``), and the ordering has to run before that step as well.
+flow fills every free net and instance slot, including deleted slots above the highest object alive,
+and hands them back from the highest, so that the objects created after it take the slots in a fixed
+order. It does so before global placement, whose buffers take slots too, after it in the step that
+inserts the spares, and before the clock tree. The scan steps remove nets in name order.
 
 Calendar write path
 -------------------

@@ -80,7 +80,7 @@ export MATCH_STAGE_PIN_HALF_SPAN_UM = 10
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_pre.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
 
 # spare cells for metal-only fixes, inserted after global placement once the

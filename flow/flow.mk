@@ -46,7 +46,7 @@ define record_inputs
 endef
 
 FLOORPLAN_INPUTS := flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable.tcl flow/spares.tcl flow/slot_order.tcl
+PLACE_INPUTS := flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable.tcl flow/spares.tcl flow/slot_order.tcl flow/place_pre.tcl
 CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/scan_hold.tcl flow/slot_order.tcl constraints/func.sdc
 GRT_INPUTS := flow/fastroute.tcl
 

@@ -3,6 +3,45 @@
 # leaves dependent on the machine and the thread count. Every free slot is
 # taken here and handed back from the highest, so that new objects fill them
 # from the lowest up, whatever the history.
+#
+# Deleted slots can also lie above the highest object alive. The table is
+# known to be exhausted once every slot above that object has been taken in
+# one unbroken run of ids, ending in a run of fresh ones, since fresh slots
+# come only after every deleted one.
+proc take_free_slots {create last_id} {
+  set taken {}
+  set above {}
+  set fresh_run 0
+  while 1 {
+    lassign [{*}$create [llength $taken]] object id
+    lappend taken [list $id $object]
+    if {$id <= $last_id} continue
+    if {[llength $above] && $id == [lindex $above end] + 1} {
+      incr fresh_run
+    } else {
+      set fresh_run 0
+    }
+    lappend above $id
+    if {$fresh_run >= 1000} {
+      set sorted [lsort -integer $above]
+      if {[lindex $sorted 0] == $last_id + 1 && [lindex $sorted end] - [lindex $sorted 0] + 1 == [llength $sorted]} break
+    }
+  }
+  return $taken
+}
+
+proc new_net {index} {
+  set net [odb::dbNet_create [ord::get_db_block] "free_slot_$index"]
+  return [list $net [$net getId]]
+}
+
+# Instance slots are filled with fillers, whose supply pins take the slots
+# of deleted pins too.
+proc new_filler {index} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_L] "free_slot_$index"]
+  return [list $inst [$inst getId]]
+}
+
 proc order_free_slots {} {
   set block [ord::get_db_block]
 
@@ -10,36 +49,18 @@ proc order_free_slots {} {
   foreach net [$block getNets] {
     set last_net [expr {max($last_net, [$net getId])}]
   }
-  set nets {}
-  while 1 {
-    set net [odb::dbNet_create $block "free_slot_[llength $nets]"]
-    lappend nets [list [$net getId] $net]
-    if {[$net getId] > $last_net} break
-  }
+  set nets [take_free_slots new_net $last_net]
   foreach entry [lsort -integer -decreasing -index 0 $nets] {
     odb::dbNet_destroy [lindex $entry 1]
   }
 
-  # Instance slots are filled with fillers, whose supply pins take the
-  # slots of deleted pins too.
   set last_inst 0
   foreach inst [$block getInsts] {
     set last_inst [expr {max($last_inst, [$inst getId])}]
   }
-  set last_iterm 0
-  foreach iterm [$block getITerms] {
-    set last_iterm [expr {max($last_iterm, [$iterm getId])}]
-  }
-  set filler [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_L]
-  set insts {}
-  while 1 {
-    set inst [odb::dbInst_create $block $filler "free_slot_[llength $insts]"]
-    lappend insts [list [$inst getId] $inst]
-    set iterm_ids [lmap iterm [$inst getITerms] { $iterm getId }]
-    if {[$inst getId] > $last_inst && [tcl::mathfunc::min {*}$iterm_ids] > $last_iterm} break
-  }
+  set insts [take_free_slots new_filler $last_inst]
   foreach entry [lsort -integer -decreasing -index 0 $insts] {
     odb::dbInst_destroy [lindex $entry 1]
   }
-  utl::info FLW 941 "free slots put in order: [expr {[llength $nets] - 1}] nets, [expr {[llength $insts] - 1}] instances"
+  utl::info FLW 941 "free slots put in order: [llength $nets] nets and [llength $insts] instances taken and handed back"
 }

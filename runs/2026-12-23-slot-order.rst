@@ -81,6 +81,21 @@ of buffers before it, and the ones it keeps took C's shuffled slots, so they hol
 database order than A's, and detailed routing follows that order. The shuffle in C came before global
 placement, where the release 1.0 builds had equal orders on two machines (``2026-12-23-database-order``),
 so C is a harder case than the machines gave. It shows that the ordering must also run before global
-placement, so that every object that step keeps takes its slot in order. That change gives another
-layout, so it waits for the next builds, and the own row ``layout_repeatability`` stays in
-``signoff/pending``.
+placement, so that every object that step keeps takes its slot in order.
+
+Follow-up
+---------
+
+The shuffle also left deleted slots above the highest net and instance alive, in random order. The
+ordering stopped filling at the first id above that object, so it took none of C's slots before global
+placement (``free slots put in order: 0 nets, 0 instances`` in a trial of that hook). In the real
+stages checked (step 3_3 of A and of release 1.0, and A's tree), the ids above the highest object came out
+in sequence, so only the shuffle had such slots. ``flow/slot_order.tcl`` now fills until every slot above
+the highest object has been taken in one unbroken run that ends in 1,000 fresh ids, and the flow also
+orders the slots before global placement (``flow/place_pre.tcl``). A check in a scratch session put the
+slots of A's and C's ``3_2_place_iop.odb`` in order and then created 7,000 nets and 7,000 instances in
+each. The ids of the nets, the instances and their pins came out the same in both (digests
+c81445e8138c, 3b8e0f3669e1 and 0977cdc421ab), where before they followed the shuffle. The hook ran in
+a trial of step 3_3 (``1017 nets and 1017 instances taken and handed back``). These changes give
+another layout, so the comparison of three builds is to be repeated through the ECO's final database,
+and the own row ``layout_repeatability`` stays in ``signoff/pending``.
