@@ -46,11 +46,11 @@ every figure below comes from that sign-off.
 ## Release 1.1 in progress
 
 Release 1.1 adds 576 spare cells in 48 islands for metal-only fixes, puts the database's free slots in
-order so that the layout no longer depends on the machine, and gives the calendar's event registers the
-SDFHx3 so that the routed base layout meets setup before the ECO. Its flow is on main, and the committed
-views under `handoff/` are those of its first build, which was not made from a clean checkout
-(`runs/2026-12-23-spares.rst`, views and sign-off at commit 5093d40 with the views added). That build's
-sign-off gave **SIGNOFF FAIL**, with 30 checks passing and `clocks` failing:
+order so that the layout follows only the inputs, and gives the calendar's event registers the SDFHx3 so
+that the routed base layout meets setup before the ECO. Its flow is on main. The committed views under
+`handoff/` are those of its first build, which was not made from a clean checkout
+(`runs/2026-12-23-spares.rst`). That build's sign-off gave **SIGNOFF FAIL**, with 30 checks passing and
+`clocks` failing:
 
 | Figure | Limit | 1.1 build |
 |---|---|---|
@@ -58,19 +58,24 @@ sign-off gave **SIGNOFF FAIL**, with 30 checks passing and `clocks` failing:
 | Setup slack after the ECO (`func`, SS) | 0 or better | +23.9 ps |
 | Hold slack after the ECO | 0 or better | +7.5 ps (FF), +22.9 ps (SS) |
 | Clock slew at TT | at most 60 ps | 62.2 ps at 6 of 9,578 clock pins, one gated leaf net (miss) |
-| Mean `clk` arrival at SS | | 259.7 ps |
+| Clock insertion delay at SS, every sink | at most 350 ps | 65.9 to 304.5 ps (own check `clock-report`) |
+| SLVT share | at most 35% | 3.6% |
 | Static IR drop | at most 3% | 2.04% (12.9 mV), an estimate |
 | Power | | 116.1 mW, an estimate |
-| DRC, the run's own draw | none | none in 61 windows |
+| DRC | none | none in 131 of 304 windows (the run's draw and seeds 1 and 2) |
+| Spare cells | about 1% | 576 in 48 islands, 74.9 um2, utilization 56.1% to 56.4% after placement |
 | ECO against the routed base (`make eco-frozen`) | placement, pins, outline kept | `frozen` passes: 98 cells added, 1 resized, 0 moved, 32,242 nets rerouted |
 
 The ECO still routes every signal wire again, because the detailed router did not accept the kept
 wires (`runs/2026-12-23-eco-kept-wires.rst`). Of three builds from different free-slot orders
-(`runs/2026-12-23-slot-order.rst`), one with step 3_1 at another thread count gave the same layout
-through the routed base, and one whose free slots were shuffled before global placement did not, since
-global placement keeps buffers in slots taken before the ordering step. Release 1.1 still needs the clock slew fixed, two clean-checkout
-`make signoff SIGNOFF_FLAGS=--release` runs that agree, and its DRC draws. Until then release 1.0, above,
-is the signed-off layout. It is rebuilt from a checkout of commit 00f4759.
+(`runs/2026-12-23-slot-order.rst`), the one with step 3_1 at another thread count gave the same layout
+through the routed base. The one whose free slots were shuffled before global placement did not, since
+global placement keeps buffers in slots taken before the ordering step. The flow now also orders the
+free slots before global placement and takes deleted slots above the highest object alive (commit
+627bb5c). That gives another layout, so the committed views will be replaced by those of the next build.
+Release 1.1 still needs the clock slew fixed, two clean-checkout `make signoff SIGNOFF_FLAGS=--release`
+runs that agree, and at least sixteen DRC draws of its layout. Until then release 1.0, above, is the
+signed-off layout. It is rebuilt from a checkout of commit 00f4759.
 
 Timing and power rest on the SRAMs' typical-only Liberty views and fixed array power, so they are
 estimates. The RTL is frozen at commit 5210533 with `NUM_CLASSES` = 3 and 51,634 synthesized cells, and
