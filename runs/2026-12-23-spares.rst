@@ -211,7 +211,11 @@ front-panel macros, and its eight registers at x = 4.3 to 7.7 um, in the 14 um b
 the west edge, so the net runs about 20 um round the macros. The tree builder placed that buffer; in
 release 1.0 the same net met the bar. The miss stands in ``signoff/pending`` as ``clocks``. A fix has to
 bring the leaf buffer to its registers (or split the leaf) in the step after the tree, and then needs
-another build.
+another build. A trial of the clock tree step alone from this build's placement moved every leaf buffer
+that stood more than 10 um from the centre of its registers there (88 buffers). On the placement
+estimate the slew at ``entry_desc[104]/CLK`` fell from 27.7 to 23.9 ps at SS, but the worst hold after
+the tree fell from +4.8 to +2.2 ps, and the routed slew at TT was not measured, so the change was not
+kept.
 
 DRC draws
 ---------
