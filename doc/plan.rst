@@ -408,6 +408,14 @@ latest sink is then at 308.9 ps on the sign-off parasitics (clean-checkout sign-
 310.0 ps in the same flow on the two later build machines, and 308.7 ps on the layout of release 1.0,
 and SLVT cells are 3.7% of the cells.
 
+Legalisation after the tree can push a leaf buffer out of a narrow strip beside a macro: in the first
+build of the 1.1 flow (``runs/2026-12-23-spares.rst``) the gated leaf buffer of front-panel prefetch entry
+3 stood 20 um east of its registers, across the front-panel macros, and the routed net reached 62.2 ps of
+slew at TT against the 60 ps bar. After the tree, every clock buffer that drives register clock pins and
+stands more than ``CLOCK_LEAF_REACH_UM`` (15 um) from the centre of its sinks, or has a macro between
+itself and them, is taken back to that centre, and the detailed placement that follows legalises it there
+(``flow/cts_post.tcl``, messages FLW-0955 and FLW-0956).
+
 Power grid
 ----------
 

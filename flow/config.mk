@@ -128,6 +128,9 @@ export MACRO_CLOCK_LEVELS_UP = 2
 export STRONG_REGISTER_PATTERN = ^u_calendar\.slot_events
 export STRONG_REGISTER_CELL = SDFHx3_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER_GAP_UM = 2.5
+# A leaf buffer farther than this from the centre of its sinks, or with a
+# macro between, is taken back to them after the tree (flow/cts_post.tcl).
+export CLOCK_LEAF_REACH_UM = 15
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list BUFx12_ASAP7_75t_$(CLOCK_VT) -root_buf BUFx12_ASAP7_75t_$(CLOCK_VT) -apply_ndr none
 export SETUP_SLACK_MARGIN = 20

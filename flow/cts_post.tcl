@@ -122,6 +122,76 @@ dict for {inst_name pin_names} $pins_by_macro {
 }
 global_connect
 
+# leaf buffers far from their registers
+# The tree builder puts each leaf buffer at the centre of its cluster, and
+# legalisation can push it out of a narrow strip beside a macro to the far
+# side: in the first build of this flow the leaf buffer of a front-panel
+# prefetch entry stood 20 um east of its registers, across the front-panel
+# macros, and its routed net reached 62 ps of slew at TT against the 60 ps
+# bar (doc/plan.rst, Clock tree). A leaf buffer is taken back to the centre
+# of its sinks when it stands more than CLOCK_LEAF_REACH_UM from it, or when
+# a macro lies between the two, and the detailed placement below legalises
+# it there. Gated leaves count too: every clock buffer whose net drives a
+# register clock pin is a leaf here.
+set reach [expr {$::env(CLOCK_LEAF_REACH_UM) * $dbu}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+  set output [output_of $inst]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set sinks {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock]} continue
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$load getMaster] getName]]} { incr registers }
+    lappend sinks [center_of $load]
+  }
+  if {!$registers} continue
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    set sum_x [expr {$sum_x + [lindex $sink 0]}]
+    set sum_y [expr {$sum_y + [lindex $sink 1]}]
+  }
+  set sink_x [expr {$sum_x / [llength $sinks]}]
+  set sink_y [expr {$sum_y / [llength $sinks]}]
+  lassign [center_of $inst] x y
+  set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+  set across 0
+  set lo_x [expr {min($x, $sink_x)}]
+  set hi_x [expr {max($x, $sink_x)}]
+  set lo_y [expr {min($y, $sink_y)}]
+  set hi_y [expr {max($y, $sink_y)}]
+  foreach box $macro_boxes {
+    lassign $box box_lo_x box_lo_y box_hi_x box_hi_y
+    # a macro lies between when it cuts the box of the two points right
+    # through, in x or in y
+    if {($box_lo_x > $lo_x && $box_hi_x < $hi_x && $box_lo_y < $hi_y && $box_hi_y > $lo_y) ||
+        ($box_lo_y > $lo_y && $box_hi_y < $hi_y && $box_lo_x < $hi_x && $box_hi_x > $lo_x)} {
+      set across 1
+    }
+  }
+  if {$distance <= $reach && !$across} continue
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {$sink_x - $width / 2}] [expr {$sink_y - $height / 2}]
+  utl::info FLW 955 [format "leaf buffer %s taken %.1f um to the centre of its %d sinks%s" [$inst getName] \
+    [expr {$distance / double($dbu)}] [llength $sinks] [expr {$across ? ", across a macro" : ""}]]
+  incr moved
+}
+utl::info FLW 956 "$moved leaf buffers taken to their sinks"
+
 # port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
