@@ -518,6 +518,19 @@ more than 20 ps inside the repair margin, so repair did not act, and the scan fl
 kept from repair with the rest of the SDF cells. The flow therefore gives the 32 event registers (one for each bucket) the
 SDFHx3 before the tree is built.
 
+ECO
+---
+
+The ECO stage (``flow/eco.tcl``) repairs the routed base layout on its own extraction. It repairs slew
+and load with a 20% margin on the extracted wires, then setup and hold with margins of 20 and 8 ps, then
+slew and load again on the placement estimate, locks every unchanged cell around the detailed placement
+of the new and resized ones, and routes every signal wire again from the kept global routes (the
+integration notes, ECO procedure, give why the router does not keep the other wires). The repair of slew
+and load on the extracted wires came in after the first build of the 1.1 flow with the leaf-buffer fix:
+an AOI21x1 whose net the routed base layout already loaded with 24.1 fF, against its 23.04 fF limit, kept
+23.4 fF at TT and 23.9 fF at FF after the ECO, since the placement estimate put it inside the margin
+(``runs/2026-12-23-release-1.1.rst``).
+
 Stack set-up
 ------------
 

@@ -44,15 +44,20 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 # repair
-# Timing is repaired on the extracted wires. Slew and load are repaired on
-# the placement estimate with a margin, since the router is run again over
-# every net and a rerouted net came out up to 9 ps over the 320 ps limit.
-# The margins are those of the repair after the tree, so that rerouting
-# leaves slack at both corners.
+# Timing is repaired on the extracted wires. Slew and load are repaired with
+# a margin twice, on the extracted wires first and then on the placement
+# estimate, since the router is run again over every net and a rerouted net
+# came out up to 9 ps over the 320 ps limit. The estimate alone missed a
+# net that the routed base layout already loaded with 24.1 fF against the
+# 23.04 fF limit of its AOI21x1 (doc/plan.rst, ECO). The margins are those of
+# the repair after the tree, so that rerouting leaves slack at both corners.
+# repair_design warns (EST-0027) that nets it has created carry no extracted
+# parasitics; the timing repair sees them without wire.
 set setup_margin 20
 set hold_margin 8
 set slew_margin 20
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 estimate_parasitics -placement
