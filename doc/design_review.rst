@@ -204,12 +204,15 @@ the routed wires) was reviewed in the same way before the flow was changed.
        of builds from three free-slot orders runs on the final flow.
      - ``make layout-digest`` on three builds of the flow (``2026-12-23-slot-order``): another thread
        count gave the same layout through the routed base; slots shuffled before global placement did
-       not, so the ordering is to run before that step too, and the comparison is to be repeated
+       not, so the ordering now also runs before that step. On the final flow a clean-checkout build and
+       a build with step 3_1 at 4 threads and its free slots shuffled before global placement
+       (``tests/cases/shuffle_free_slots.tcl``) have equal digests at every stage through the ECO's
+       final database (``2026-12-23-release-1.1``); the second clean-checkout build is still to run
    * - R18
      - The DRC check draws 61 of the 304 windows, weighted by their wiring, so drawing every window
        cannot finish in a session.
      - serious
      - At least sixteen plain seeds, the union of their windows recorded, and every window never drawn
        listed with its wiring and the router's whole-die check named as what covered it.
-     - ``signoff run --only drc --seed N`` on the 1.1 layout; the first build's run and two draws so far
-       (``2026-12-23-spares``)
+     - ``signoff run --only drc --seed N`` on the 1.1 layout (``2026-12-23-release-1.1``); sixteen draws
+       are not yet complete

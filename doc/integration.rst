@@ -201,6 +201,41 @@ A spare flip-flop's clock pin then goes to a leaf net of its domain near the isl
 scan chain: a fix that adds a register to a chain uses the ``SDFHx1`` and records the new order in the
 scan chain file.
 
+ECO procedure
+-------------
+
+The flow's own ECO stage (``flow/eco.tcl``, variant ``eco``) starts from the routed base database
+``base/6_final.odb`` and writes the final layout ``eco/6_final.odb``, from which the hand-off views are
+written. It extracts the routed wires, repairs slew and load on them, then setup and hold, then slew and
+load again on the placement estimate, locks every cell it has not changed around the detailed placement
+of the new and resized ones, and routes. The global route is incremental and reroutes only the changed
+nets, but the installed detailed router does not take the other routed wires back: with only the
+changed nets' wires removed its first pass reported 2.17 million violations over the whole die, and
+with nothing changed it stopped on pin access (``runs/2026-12-23-eco-kept-wires.rst``). So every signal
+wire is routed again from the kept global routes. The cells, their places, the pins and the outline
+stay as they were, which is what a metal-only change needs, while every routing layer changes.
+
+A later metal-only fix starts from the final database of release 1.1. The repository holds no database,
+so the fix rebuilds it: a clean checkout of the release commit, ``make final NUM_CORES=8`` on an empty
+``build/``, and ``make layout-digest``, whose line for ``eco/6_final`` must equal the release record's
+(placement, order and route digests). The hand-off's ``quena_rcs.odb`` of the release build serves too
+where it was kept, checked by its sha256 in the release record. The fix then, in a script of its own on
+that database:
+
+1. takes the spare cells' pins it needs off their island's tie net and onto the nets of the fix, and
+   connects a spare flip-flop's clock pin to a leaf net of its domain near the island;
+2. runs ``global_route -start_incremental``, removes the wires of every net whose pins changed
+   (``odb::dbWire_destroy``), ``global_route -end_incremental`` and ``detailed_route``, then fill and
+   ``global_connect``;
+3. writes the result as the ``6_1_fill.odb`` of a flow variant of its own and runs ``do-6_report`` and
+   ``do-gds`` there.
+
+It is judged by sign-off's ``frozen`` check in a configuration that includes ``signoff/quena_rcs.toml``
+and names the release's final database as its ``[frozen]`` start, with placement, pins and outline kept,
+as ``signoff/quena_rcs_eco.toml`` does for the flow's own ECO against the routed base (``make
+eco-frozen``). A spare that the fix uses keeps its place, so no ``except`` entry is needed for it; a cell
+added or removed would need one with its reason.
+
 Hand-off views
 --------------
 
@@ -255,9 +290,11 @@ Rebuilding the block
 ``make signoff`` rebuilds every stage from a clean checkout. Release 1.0's layout follows the database's
 order of free slots, which global placement leaves dependent on the machine while the placement itself
 is equal (``runs/2026-12-23-database-order.rst``), so it is rebuilt from its own commit (00f4759), and a
-rebuild on another machine can route differently. The flow on main puts the free slots in order after
-global placement and before the tree, so that the layout follows only the inputs
-(``runs/2026-12-23-slot-order.rst``). A rebuild is compared with the signed-off layout in two ways.
+rebuild on another machine can route differently. The flow of release 1.1 puts the free slots in order
+before and after global placement and before the tree, so that the layout follows only the inputs
+(``runs/2026-12-23-slot-order.rst``). A clean build and a build whose free slots were shuffled before
+global placement gave the same digests at every stage through the ECO's final database
+(``runs/2026-12-23-release-1.1.rst``). A rebuild is compared with the signed-off layout in two ways.
 ``make layout-digest`` prints, for each saved stage, a placement digest and digests of the database
 order, the free slots and the routes, to be compared with the release record's. Sign-off's ``rebuilt``
 check fails when the rebuilt abstract, models or constraints differ from the committed ones. A rebuild
