@@ -307,8 +307,10 @@ Sign-off ran every check in both modes at SS, TT and FF. These parts of the bloc
 only in part:
 
 - The kit's DRC deck runs on windows of the die that sign-off draws, 61 of 304 in a run. The release
-  run and nine further draws on the release layout covered 202 of the 304 windows, with
-  no violation, and the rest was checked by the router alone, which reported none.
+  run and nine further draws on the release 1.0 layout covered 202 of the 304 windows, and the first
+  release run of 1.1 and eleven draws (seeds 1 to 11) on the 1.1 layout covered 204, with no violation;
+  the last two draws added one window and none (``runs/2026-12-23-release-1.1.rst``). The rest was checked
+  by the router alone, which reported none.
 - The SRAM macros have no drawn layout. DRC and LVS take them as their LEF pins, and their timing
   views are typical only, so timing, power and drop at the macros are estimates.
 - The kit has no LVS deck and no antenna rules. Sign-off traced the GDS's metal and vias to the cells'

@@ -87,6 +87,10 @@ The 99 added cells are the 24 load and slew buffers and the 75 hold buffers; no 
 .. code-block:: text
 
    PASS  electrical   13 of 13 items passed, 625 s
+   PASS  clocks       16 of 16 items passed, 2196 s
+
+with the clock slew at TT at 54.3 ps at its worst pin, again ``u_fp_buffer.gen_prefetch[3].entry_desc[89]``,
+and the mean arrival of ``clk`` at its registers 260.2 ps at SS.
 
 Layout digests
 --------------
@@ -120,3 +124,220 @@ base after fill (``4296f40acc40``) are also equal to the byte in A and C.
 So two builds from two free-slot orders, a clean one and a shuffled one, reached the same layout
 through the ECO. The third order, the second clean-checkout build of the release commit, is yet to run;
 until it agrees, ``layout_repeatability`` stays in ``signoff/pending``.
+
+Release run A
+-------------
+
+.. code-block:: text
+
+   date: 2026-12-24 01:30:07 UTC
+   commit: 987605b
+   processor: AMD EPYC, family 23, model 1
+   processors visible: 15 of 15, memory 47 GiB
+   kernel: 6.18.44-fc-v5701, C library 2.41
+   OMP_NUM_THREADS: unset
+   openroad: 26Q2 , sha256 612d115f42d6b5f4
+   sta: 3.1.0
+   yosys: Yosys 0.69+post (git sha1 v0.69, Release, GNU /usr/bin/c++ 14.2.0)
+   klayout: KLayout 0.30.8
+   iverilog: Icarus Verilog version 13.0 (stable) (v13_0)
+   verilator: Verilator 5.046 2026-02-28 rev conda-forge build 0
+   sby: SBY v0.68, yices 2.7.0
+   signoff: signoff 1.6d
+   python: 3.11.7, PYTHON_EXE 3.11.7
+
+The machine facts were taken when the hand-off views were done, after the ECO's restart. The build
+started at 21:34 and the routed base was reported at 23:25 (detailed route ``elapsed time = 00:50:28``).
+The first ECO was stopped at about 00:02, the second ran from 00:10 to 01:10 (detailed route ``elapsed
+time = 00:49:55``), and the sign-off and the checks after it ended at 02:04. C ran beside it throughout,
+and DRC draws from 01:18 on.
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 7 items passed, 3 s
+           fail handoff/quena_rcs_slow.lib: 2925 entries differ from build/handoff/quena_rcs_slow.lib: ...
+           fail handoff/func.sdc: differs from build/handoff/func.sdc
+   PASS  slack        36 of 36 items passed, 533 s
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed, 1806 s
+   PASS  mutants      2 of 2 items passed, 1896 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL quena_rcs (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, antenna, levels
+   check_top_layer: PASS, 0 shapes above M7 in quena_rcs of build/flow/results/asap7/quena_rcs/eco/6_final.gds (layers V7 75, M8 80, V8 85, M9 90, V9 95)
+   scan_shift_sim: PASS, 16 chains, 9578 registers, lengths 72 to 634
+   four_state_sim: PASS, rtl 0 samples with an unknown control output, netlist 0 samples with an unknown control output
+   clock_report: PASS, 0 of 9596 sinks over the limit, insertion 68.4 to 304.3 ps over 9596 sinks of clk and pclk, limit 350 ps
+   vt_share: PASS, SLVT 3.6% (2119 of 58880 standard cells, taps, fill and decap left out), limit 35%
+   own checks: 0 of 5 failed
+   FLOORPLAN CHECK PASS
+   VIEWS CHECK PASS
+   handoff timing: PASS
+
+The report marks the run as a release. ``rebuilt`` failed because the committed views were still those of
+the first 1.1 build; only the abstract was equal. The new views were committed (cb66a51), and
+``signoff run --only rebuilt`` on this build then passed 7 of 7. That is the same build, not the second
+clean-checkout run that release 1.1 needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, ``func`` at SS / TT / FF
+     - +35.1 ps / +205.6 ps / +275.8 ps
+   * - Hold slack, ``func`` at SS / TT / FF
+     - +22.9 ps / +13.9 ps / +3.7 ps
+   * - Setup slack, ``shift`` at SS / TT / FF
+     - +866.8 ps / +963.5 ps / +1,016.9 ps
+   * - Routed base before the ECO, flow's extraction (setup / hold)
+     - +32.2 ps / +0.29 ps
+   * - Hand-off timing in OpenSTA alone
+     - within 0.72 ps of sign-off's (``func`` FF setup), the rest equal
+   * - Clock insertion at SS (own clock report)
+     - 68.4 to 304.3 ps over 9,596 sinks of ``clk`` and ``pclk``
+   * - Clock slew at TT, worst clock pin
+     - 54.3 ps (bar 60 ps)
+   * - Static drop, worst rail (estimate)
+     - 2.04% (12.9 mV)
+   * - Power on the workload at SS (estimate)
+     - 116.1 mW, 94.4 mW of it in the macros
+   * - SLVT share
+     - 3.6% (2,119 of 58,880)
+   * - DRC, kit deck / router
+     - 0 in the 61 windows of the run's draw / 0
+   * - Wire length, vias
+     - 460,577 um, 662,588
+   * - Placed cells, cell area, utilization
+     - 58,880, 8,335 um2, 58.9%
+   * - Coverage, lines / branches; mutants caught, all / control
+     - 99.6% / 99.1%; 93.3% / 100%
+
+Hand-off views (``SHA256SUMS`` of the build):
+
+.. code-block:: text
+
+   5c99d089373c78a4de9ffcf6785ce285d84cec56c53068671e9104de0d558faf  func.sdc
+   2a423f9a5e11444b931272f92f008dccb71c05ec5eada0cec39bd081508a12ee  make_platform.py
+   cb11bad7f4452e2de4a04224bfb5bddc2889ab335a5e88e1706df28a473bd157  quena_rcs.gds
+   35151166cae8fb9e35b227d41ada5169b102597b96a17d41d465222dcbc2062c  quena_rcs.lef
+   ee9632cb86f0022cc4601fb33b9dfd4a3d7f43882f43acde4e77866826a9ee62  quena_rcs.odb
+   d423e41bc994d6ba4bb209842ec2e09a9d04720c2af3b170314d4e8c63b0ab88  quena_rcs.spef
+   ed5ecd6e66c7ed258d0a78fb33c35872c936acadc5a85e1c0248362046b7752b  quena_rcs.v
+   de02ff7b785c3a262b6dec03910f37953c61f57f3c9fae68ccbb9c3aafde07a7  quena_rcs_fast.lib
+   3b48f81c72b55f6ea2048f0af8088ce7ad49a9ad0e35d9e6838a7875f986d6f3  quena_rcs_scan_chains.tcl
+   4af0ed66bb2fdee24c3a2228d1d2113346172788ad50410267c97063bd7fa357  quena_rcs_shift_fast.lib
+   39e13b379df4b880440ef1df526358d06a3ef3b762fef13be2c65a0b68e5ddb9  quena_rcs_shift_slow.lib
+   8bebe1385666badf867cf17169c6c92b50cdf7db663499e10c67048c615f9272  quena_rcs_slow.lib
+   e86e2275754c8a906f4c03362c32522f7bdc551878e430ef6224d85dbc3aafd9  shift.sdc
+
+The abstract's checksum is release 1.0's, since outline and pins did not change. ``runs/signoff.csv``
+was not renewed: ``record`` passed against release 1.0's figures, and the renewal belongs to the second
+release run.
+
+DRC draws
+---------
+
+Each draw ran ``signoff run signoff/quena_rcs.toml --only drc --seed N -j 3 --out build/signoff/drc_N`` in
+build C, whose final DEF equals A's byte for byte, three to five side by side; each took 22 to 31 minutes
+and passed 3 of 3 items with no violation. ``scripts/drc_windows.py`` read the window files of A's
+sign-off run and of each draw:
+
+.. code-block:: text
+
+   A's sign-off run: 61 windows, 61 new, 61 in all
+   build/signoff/drc_1: 61 windows, 38 new, 99 in all
+   build/signoff/drc_2: 61 windows, 32 new, 131 in all
+   build/signoff/drc_3: 61 windows, 25 new, 156 in all
+   build/signoff/drc_4: 60 windows, 14 new, 170 in all
+   build/signoff/drc_5: 61 windows, 9 new, 179 in all
+   build/signoff/drc_6: 61 windows, 9 new, 188 in all
+   build/signoff/drc_7: 61 windows, 7 new, 195 in all
+   build/signoff/drc_8: 61 windows, 5 new, 200 in all
+   build/signoff/drc_9: 61 windows, 3 new, 203 in all
+   build/signoff/drc_10: 61 windows, 1 new, 204 in all
+   build/signoff/drc_11: 61 windows, 0 new, 204 in all
+   covered: 204 of 304
+
+The union grew by one window in the tenth draw and by none in the eleventh. The 100 windows never drawn, by column and row of the 19 x 16 grid with the signal wire in each (um, from the final DEF); 24 of them hold no signal wire:
+
+.. code-block:: text
+
+   14  3    1903.6
+   13 10    1583.7
+   5  9    1550.0
+   11  2    1394.2
+   1  8    1317.9
+   11  1    1185.2
+   7  2    1154.6
+   5  0    1048.5
+   14  0    1039.1
+   11  0    1028.1
+   17 12     983.8
+   1 12     968.3
+   17  9     932.0
+   13  2     898.6
+   2  3     896.3
+   13  0     802.1
+   3 12     760.4
+   10 12     749.7
+   4  2     702.3
+   7  0     689.8
+   8 12     648.3
+   3  1     628.1
+   17 13     611.0
+   1 13     607.3
+   1  3     601.8
+   14  2     596.6
+   17  8     574.0
+   15 12     569.9
+   3 13     559.4
+   4  0     550.4
+   7  1     534.1
+   15 13     523.0
+   14  1     508.4
+   5  2     484.9
+   13  1     455.4
+   1 15     351.1
+   5  1     333.6
+   16  2     295.5
+   17 15     255.2
+   1 14     238.9
+   4 12     238.6
+   18 10     221.5
+   8 13     218.3
+   9 12     200.0
+   17 14     192.0
+   3 14     170.9
+   2  2     165.2
+   15 14     157.1
+   14 12     149.1
+   10 14     136.1
+   18  4     128.1
+   2  1     121.9
+   18  9     116.6
+   10 13     116.4
+   3 15     102.7
+   15  0      82.2
+   14 13      79.0
+   8 14      78.0
+   8 15      77.0
+   16  0      76.6
+   2  0      63.0
+   15 15      60.9
+   13 12      60.8
+   0  9      58.9
+   18 11      44.5
+   18  6      39.2
+   10 15      33.7
+   4 13      26.6
+   18 12      26.1
+   0  3      12.0
+   0 11      10.9
+   4 14       9.2
+   1  1       6.5
+   17  2       2.6
+   0  1       0.8
+   0 10       0.5
+
+What no draw reached was checked by the detailed router's own rule check over the whole die, which ended the ECO's route with no violation (``DRT-0199 Number of violations = 0``). Draws of seeds 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11 are done; the issue's bar is sixteen, so at least 5 more are to run on this layout.
+

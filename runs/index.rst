@@ -210,3 +210,13 @@ leaves out the macros (8,333 um2), and utilization counts cells, taps and macros
      -
      -
      -
+   * - :doc:`release 1.1 builds <2026-12-23-release-1.1>`
+     - da3f0a5, 987605b
+     - leaf clock buffers taken to their registers, load repair on extracted wires in the ECO; clean-checkout release run (SIGNOFF FAIL on ``rebuilt`` alone, before its views were committed) and a shuffled build with equal digests through the ECO; DRC draws
+     - +35.1
+     - 0
+     - +3.7
+     - 0
+     - 0 (router), 0 (deck, sampled windows)
+     - 8,335
+     - 58.9%

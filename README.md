@@ -46,36 +46,43 @@ every figure below comes from that sign-off.
 ## Release 1.1 in progress
 
 Release 1.1 adds 576 spare cells in 48 islands for metal-only fixes, puts the database's free slots in
-order so that the layout follows only the inputs, and gives the calendar's event registers the SDFHx3 so
-that the routed base layout meets setup before the ECO. Its flow is on main. The committed views under
-`handoff/` are those of its first build, which was not made from a clean checkout
-(`runs/2026-12-23-spares.rst`). That build's sign-off gave **SIGNOFF FAIL**, with 30 checks passing and
-`clocks` failing:
+order so that the layout follows only the inputs, gives the calendar's event registers the SDFHx3 so that
+the routed base layout meets setup before the ECO, takes leaf clock buffers that legalization pushed
+across a macro back to their registers, and repairs slew and load on the extracted wires in the ECO.
 
-| Figure | Limit | 1.1 build |
+![routed layout of the 1.1 flow, M4 to M7](runs/2026-12-23-release-1.1-routed.png)
+
+The views under `handoff/` are those of the first release run of 1.1 (`runs/2026-12-23-release-1.1.rst`):
+a clean checkout of commit da3f0a5 on an empty build folder ran `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release`. Its ECO was stopped and built again at commit 987605b, which changes only the
+ECO script, so every stage before the ECO is that of the clean build and the ECO and all later stages
+are 987605b's. It gave **SIGNOFF FAIL** with 30 checks passing and only `rebuilt`
+failing, because the committed views were then the first 1.1 build's; the project's own checks, the
+floorplan check, the views check and the hand-off timing passed. Its views were then committed
+(cb66a51), and `rebuilt` on the same build passed 7 of 7. Every figure below comes from that run unless
+its row names another build.
+
+| Figure | Limit | Release run of 1.1 |
 |---|---|---|
-| Setup slack, routed base before the ECO | | +35.0 ps (release 1.0: -23.5 ps) |
-| Setup slack after the ECO (`func`, SS) | 0 or better | +23.9 ps |
-| Hold slack after the ECO | 0 or better | +7.5 ps (FF), +22.9 ps (SS) |
-| Clock slew at TT | at most 60 ps | 62.2 ps at 6 of 9,578 clock pins, one gated leaf net (miss) |
-| Clock insertion delay at SS, every sink | at most 350 ps | 65.9 to 304.5 ps (own check `clock-report`) |
+| Setup slack, every mode and corner, extracted, 5% OCV | 0 or better | +35.1 ps (`func`, SS); +205.6 TT, +275.8 FF |
+| Hold slack, every mode and corner | 0 or better | +3.7 ps (FF), +13.9 ps (TT), +22.9 ps (SS) |
+| Routed base before the ECO, flow's extraction | | setup +32.2 ps, hold +0.29 ps (release 1.0: setup -23.5 ps) |
+| Clock slew at TT, worst clock pin | at most 60 ps | 54.3 ps (first 1.1 build: 62.2 ps) |
+| Clock insertion delay at SS, every sink | at most 350 ps | 68.4 to 304.3 ps (own check `clock-report`) |
 | SLVT share | at most 35% | 3.6% |
-| Static IR drop | at most 3% | 2.04% (12.9 mV), an estimate |
-| Power | | 116.1 mW, an estimate |
-| DRC | none | none in 131 of 304 windows (the run's draw and seeds 1 and 2) |
-| Spare cells | about 1% | 576 in 48 islands, 74.9 um2, utilization 56.1% to 56.4% after placement |
-| ECO against the routed base (`make eco-frozen`) | placement, pins, outline kept | `frozen` passes: 98 cells added, 1 resized, 0 moved, 32,242 nets rerouted |
+| Static IR drop, feed points on M7 | at most 3% | 2.04% (12.9 mV), an estimate |
+| Power on the workload | | 116.1 mW, an estimate |
+| Spare cells | about 1% | 576 in 48 islands, 74.9 um2 (`doc/spares.rst`) |
+| ECO against the routed base (`make eco-frozen`, on the shuffled build with the same layout) | placement, pins, outline kept | `frozen` passes: 99 cells added, 2 resized, 0 moved, 0 removed, 32,733 nets rerouted; the ECO took 61 min |
+| Cells placed, utilization, wire | | 58,880, 58.9%, 460,577 um |
 
-The ECO still routes every signal wire again, because the detailed router did not accept the kept
-wires (`runs/2026-12-23-eco-kept-wires.rst`). Of three builds from different free-slot orders
-(`runs/2026-12-23-slot-order.rst`), the one with step 3_1 at another thread count gave the same layout
-through the routed base. The one whose free slots were shuffled before global placement did not, since
-global placement keeps buffers in slots taken before the ordering step. The flow now also orders the
-free slots before global placement and takes deleted slots above the highest object alive (commit
-627bb5c). That gives another layout, so the committed views will be replaced by those of the next build.
-Release 1.1 still needs the clock slew fixed, two clean-checkout `make signoff SIGNOFF_FLAGS=--release`
-runs that agree, and at least sixteen DRC draws of its layout. Until then release 1.0, above, is the
-signed-off layout. It is rebuilt from a checkout of commit 00f4759.
+A second build, with step 3_1 at 4 threads and its free slots shuffled before global placement, gave the
+same `make layout-digest` lines as the release run at every stage through the ECO's final database, and
+the same final DEF. Release 1.1 still needs the second clean-checkout `make signoff
+SIGNOFF_FLAGS=--release` at the release commit with SIGNOFF PASS and `rebuilt` passing, after which
+`layout_repeatability` leaves `signoff/pending`, and at least sixteen DRC draws of its layout
+(seeds 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11 so far, 204 of 304 windows with the release run's own draw, all clean). Until then release 1.0, above, is the signed-off layout. It is rebuilt from a checkout of
+commit 00f4759.
 
 Timing and power rest on the SRAMs' typical-only Liberty views and fixed array power, so they are
 estimates. The RTL is frozen at commit 5210533 with `NUM_CLASSES` = 3 and 51,634 synthesized cells, and
@@ -97,13 +104,14 @@ script, with the integration notes (`doc/integration.rst`). The abstract, the fo
 constraint files are committed under `handoff/` and held to the rebuilt ones by sign-off.
 
 Open:
-- Release 1.1 (above). The first build of its flow misses the clock slew bar at TT on one gated leaf net,
-  which stands in `signoff/pending` as `clocks`. The free-slot ordering waits for two clean builds that
-  agree, and stands there as `layout_repeatability`.
+- Release 1.1 (above). Its views are committed (cb66a51); the second clean-checkout `make signoff
+  NUM_CORES=8 SIGNOFF_FLAGS=--release` at that commit is still to run, and with it the renewal of
+  `runs/signoff.csv` by `--record`. The free-slot ordering stands in `signoff/pending` as
+  `layout_repeatability` until that run agrees.
 - The ECO cannot keep the routed wires with the installed detailed router, so it routes every signal
-  wire again, keeping placement and global routes.
-- The DRC deck has seen 202 of release 1.0's 304 windows, and the rest was checked by the router
-  alone.
+  wire again, keeping placement and global routes (integration notes, ECO procedure).
+- DRC: the deck has seen 204 of the 1.1 layout's 304 windows so far, and release 1.0's 202; the
+  rest was checked by the router alone.
 - The queue channels are 12.85 um, which is what the 53% outline leaves, against about 14 um planned
   (`runs/2026-12-22-c3-place.rst`).
 - Timing, power and drop at the SRAMs rest on typical-only views and fixed array power, so they are
