@@ -339,5 +339,8 @@ The union grew by one window in the tenth draw and by none in the eleventh. The 
    0  1       0.8
    0 10       0.5
 
-What no draw reached was checked by the detailed router's own rule check over the whole die, which ended the ECO's route with no violation (``DRT-0199 Number of violations = 0``). Draws of seeds 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11 are done; the issue's bar is sixteen, so at least 5 more are to run on this layout.
+What no draw reached was checked by the detailed router's own rule check over the whole die, which
+ended the ECO's route with no violation (``DRT-0199 Number of violations = 0``). Draws of seeds 1 to 11 are
+done; the plan for release 1.1 calls for at least sixteen, so seeds 12 to 16 are still to run on this
+layout.
 
