@@ -16,7 +16,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: layout-digest paths check-views check-views-cases pin-table spare-table handoff-timing handoff-timing-cases platform synth floorplan place placed-timing check-floorplan check-floorplan-cases cts grt route gds eco final handoff ir-estimate picture picture-routed
+.PHONY: layout-digest drc-windows drc-windows-cases paths check-views check-views-cases pin-table spare-table handoff-timing handoff-timing-cases platform synth floorplan place placed-timing check-floorplan check-floorplan-cases cts grt route gds eco final handoff ir-estimate picture picture-routed
 
 # The copy keeps the kit's file times, so the script's own report marks when
 # it was built.
@@ -262,6 +262,29 @@ paths:
 
 # content, order and free-slot digests of every saved stage, to compare two
 # builds
+# windows that the sign-off run and the seeded draws clipped, against the final layout
+DRC_RUNS = $(wildcard build/signoff/quena_rcs/drc) $(shell ls -d build/signoff/drc_*/drc 2>/dev/null | sort -V)
+DRC_WINDOWS = $(VIEW_PYTHON) scripts/drc_windows.py
+DRC_CASE_WORK := build/checks/cases/drc_windows
+
+drc-windows:
+	$(DRC_WINDOWS) --list build/signoff/drc_windows.txt \
+	  $(lastword $(wildcard $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def)) $(patsubst %/drc,%,$(DRC_RUNS))
+
+# a window file repeated and two windows merged into one file must both stop the count
+drc-windows-cases:
+	@run=$(patsubst %/drc,%,$(firstword $(DRC_RUNS))); [ -n "$$run" ] || { echo "no DRC run to take windows from"; exit 1; }; \
+	rm -rf $(DRC_CASE_WORK) && mkdir -p $(DRC_CASE_WORK)/repeated/drc $(DRC_CASE_WORK)/merged/drc && \
+	cp $$run/drc/window0.gds $(DRC_CASE_WORK)/repeated/drc/window0.gds && \
+	cp $$run/drc/window0.gds $(DRC_CASE_WORK)/repeated/drc/window1.gds && \
+	$(VIEW_PYTHON) tests/cases/drc_windows_merged.py $$run/drc/window0.gds $$run/drc/window1.gds $(DRC_CASE_WORK)/merged/drc/window0.gds || exit 1; \
+	caught=0; for case in repeated merged; do \
+	  $(DRC_WINDOWS) $(lastword $(wildcard $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def)) $(DRC_CASE_WORK)/$$case \
+	    > $(DRC_CASE_WORK)/$$case.log 2>&1; status=$$?; tail -1 $(DRC_CASE_WORK)/$$case.log; \
+	  if [ $$status -eq 1 ] && grep -q -e 'more than once' -e 'small shapes' $(DRC_CASE_WORK)/$$case.log; then caught=$$((caught + 1)); fi; \
+	done; \
+	echo "drc window cases: $$caught of 2 caught"; [ $$caught -eq 2 ]
+
 DIGEST_STAGES := 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place 4_cts 5_1_grt 5_route 6_final
 
 layout-digest:
