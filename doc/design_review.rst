@@ -207,12 +207,14 @@ the routed wires) was reviewed in the same way before the flow was changed.
        not, so the ordering now also runs before that step. On the final flow a clean-checkout build and
        a build with step 3_1 at 4 threads and its free slots shuffled before global placement
        (``tests/cases/shuffle_free_slots.tcl``) have equal digests at every stage through the ECO's
-       final database (``2026-12-23-release-1.1``); the second clean-checkout build is still to run
+       final database (``2026-12-23-release-1.1``), and so has the second clean-checkout build of the
+       release commit (``2026-12-24-release-1.1-second``)
    * - R18
      - The DRC check draws 61 of the 304 windows, weighted by their wiring, so drawing every window
        cannot finish in a session.
      - serious
      - At least sixteen plain seeds, the union of their windows recorded, and every window never drawn
        listed with its wiring and the router's whole-die check named as what covered it.
-     - ``signoff run --only drc --seed N`` on the 1.1 layout (``2026-12-23-release-1.1``); sixteen draws
-       are not yet complete
+     - ``signoff run --only drc --seed N`` on the 1.1 layout, seeds 1 to 20, all clean, and ``make
+       drc-windows``: 220 of 304 windows with the release run's draw, the 84 others listed
+       (``2026-12-24-release-1.1-second``)

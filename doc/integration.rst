@@ -4,8 +4,8 @@ Quena-RCS integration notes
 Quena-RCS is placed once in each of the sixteen pipelines, between the parser, the traffic manager and the
 match stage. These notes give what the pipeline assembly must provide and what it receives. Ports and
 registers are specified in the interface document, and the design's sizes and margins in the plan. Unless
-a figure names another run, it comes from the sign-off of release 1.0, ``make signoff
-SIGNOFF_FLAGS=--release`` on the layout built from a clean checkout (``runs/2026-12-23-release.rst``).
+a figure names another run, it comes from the sign-off of release 1.1 under the release bars, on the
+layout built from a clean checkout of the release commit (``runs/2026-12-24-release-1.1-second.rst``).
 
 Clocks and resets
 -----------------
@@ -45,12 +45,12 @@ included, is:
      - Mean at the registers, SS / FF
    * - ``clk``
      - 9,524 registers and 18 macro clock pins
-     - 245.9 to 308.7 ps (macro pins 256.2 to 283.0 ps)
-     - 261.1 / 171.9 ps
+     - 247.2 to 304.3 ps (macro pins 257.5 to 278.2 ps)
+     - 260.2 / 171.7 ps
    * - ``pclk``
      - 72 registers
-     - 67.9 to 70.6 ps
-     - 64.6 / 40.0 ps
+     - 68.4 to 71.1 ps
+     - 65.0 / 40.2 ps
 
 The parser's and the match stage's trees are built to the same insertion delay, at most 350 ps at SS, so
 that the ports' budgets hold across the boundary. The chip's ``clk`` tree must reach this block's pin at the
@@ -110,21 +110,21 @@ hand-off constraints in OpenSTA alone and compares the result with sign-off:
      - Setup, hand-off / sign-off
      - Hold, hand-off / sign-off
    * - ``func``, SS
-     - +26.78 / +26.78 ps
-     - +19.00 / +19.00 ps
+     - +35.08 / +35.08 ps
+     - +22.90 / +22.90 ps
    * - ``func``, FF
-     - +262.14 / +262.19 ps
-     - +6.29 / +6.29 ps
+     - +275.12 / +275.84 ps
+     - +3.66 / +3.66 ps
    * - ``shift``, SS
-     - +844.70 / +844.70 ps
-     - +19.00 / +19.00 ps
+     - +866.77 / +866.77 ps
+     - +22.90 / +22.90 ps
    * - ``shift``, FF
-     - +1,001.00 / +1,001.00 ps
-     - +6.29 / +6.29 ps
+     - +1,016.90 / +1,016.90 ps
+     - +3.66 / +3.66 ps
 
 The two agree within 2 ps. They read the same parasitics and differ only in the reference register,
 since sign-off picks the one nearest the mean at each corner alone, and registers with the same mean
-differ by up to 1.6 ps in their early and late arrivals.
+differ a little in their early and late arrivals, which gave the 0.72 ps in ``func`` setup at FF.
 
 Shaper configuration
 --------------------
@@ -218,8 +218,9 @@ stay as they were, which is what a metal-only change needs, while every routing 
 A later metal-only fix starts from the final database of release 1.1. The repository holds no database,
 so the fix rebuilds it: a clean checkout of the release commit, ``make final NUM_CORES=8`` on an empty
 ``build/``, and ``make layout-digest``, whose line for ``eco/6_final`` must equal the release record's
-(placement, order and route digests). The hand-off's ``quena_rcs.odb`` of the release build serves too
-where it was kept, checked by its sha256 in the release record. The fix then, in a script of its own on
+(placement, order and route digests). The hand-off's ``quena_rcs.odb`` of a release build serves too
+where it was kept, checked by its sha256 in the record of the run that wrote it. Two builds' databases
+differ in the build folder's path that they store, so a rebuilt one is checked by its digest line. The fix then, in a script of its own on
 that database:
 
 1. takes the spare cells' pins it needs off their island's tie net and onto the nets of the fix, and
@@ -292,9 +293,10 @@ order of free slots, which global placement leaves dependent on the machine whil
 is equal (``runs/2026-12-23-database-order.rst``), so it is rebuilt from its own commit (00f4759), and a
 rebuild on another machine can route differently. The flow of release 1.1 puts the free slots in order
 before and after global placement and before the tree, so that the layout follows only the inputs
-(``runs/2026-12-23-slot-order.rst``). A clean build and a build whose free slots were shuffled before
-global placement gave the same digests at every stage through the ECO's final database
-(``runs/2026-12-23-release-1.1.rst``). A rebuild is compared with the signed-off layout in two ways.
+(``runs/2026-12-23-slot-order.rst``). Two clean-checkout builds and a build whose free slots were
+shuffled before global placement gave the same digests at every stage through the ECO's final database
+(``runs/2026-12-23-release-1.1.rst``, ``runs/2026-12-24-release-1.1-second.rst``), all on one machine.
+A rebuild is compared with the signed-off layout in two ways.
 ``make layout-digest`` prints, for each saved stage, a placement digest and digests of the database
 order, the free slots and the routes, to be compared with the release record's. Sign-off's ``rebuilt``
 check fails when the rebuilt abstract, models or constraints differ from the committed ones. A rebuild
@@ -306,11 +308,12 @@ What sign-off did not check
 Sign-off ran every check in both modes at SS, TT and FF. These parts of the block were not checked, or
 only in part:
 
-- The kit's DRC deck runs on windows of the die that sign-off draws, 61 of 304 in a run. The release
-  run and nine further draws on the release 1.0 layout covered 202 of the 304 windows, and the first
-  release run of 1.1 and eleven draws (seeds 1 to 11) on the 1.1 layout covered 204, with no violation;
-  the last two draws added one window and none (``runs/2026-12-23-release-1.1.rst``). The rest was checked
-  by the router alone, which reported none.
+- The kit's DRC deck runs on windows of the die that sign-off draws, 61 of 304 in a run. The first
+  release run of 1.1 and twenty draws (seeds 1 to 20) on the 1.1 layout covered 220 of the 304
+  windows with no violation, and the last ten draws added 14
+  (``runs/2026-12-24-release-1.1-second.rst``). The 84 windows never drawn lie mostly on the die's
+  edge or over SRAM macros, and 23 of them hold no signal wire. They were checked by the router alone,
+  which reported no violation.
 - The SRAM macros have no drawn layout. DRC and LVS take them as their LEF pins, and their timing
   views are typical only, so timing, power and drop at the macros are estimates.
 - The kit has no LVS deck and no antenna rules. Sign-off traced the GDS's metal and vias to the cells'

@@ -264,7 +264,7 @@ paths:
 # builds
 # windows that the sign-off run and the seeded draws clipped, against the final layout
 DRC_RUNS = $(wildcard build/signoff/quena_rcs/drc) $(shell ls -d build/signoff/drc_*/drc 2>/dev/null | sort -V)
-DRC_WINDOWS = $(VIEW_PYTHON) scripts/drc_windows.py
+DRC_WINDOWS = $(VIEW_PYTHON) scripts/drc_windows.py --jobs 6
 DRC_CASE_WORK := build/checks/cases/drc_windows
 
 drc-windows:

@@ -340,7 +340,10 @@ The union grew by one window in the tenth draw and by none in the eleventh. The 
    0 10       0.5
 
 What no draw reached was checked by the detailed router's own rule check over the whole die, which
-ended the ECO's route with no violation (``DRT-0199 Number of violations = 0``). Draws of seeds 1 to 11 are
-done; the plan for release 1.1 calls for at least sixteen, so seeds 12 to 16 are still to run on this
-layout.
+ended the ECO's route with no violation (``DRT-0199 Number of violations = 0``).
+
+The counts above came from the first version of ``scripts/drc_windows.py``, which placed one window of the
+release run's draw, (11, 0), in the next column and gave one window of seed 4, (1, 14), the cell of
+another. With the corrected script, seeds 1 to 11 and the release run's
+draw covered 206 windows. Seeds 12 to 20 and the corrected count are in ``2026-12-24-release-1.1-second``.
 

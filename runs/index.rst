@@ -220,3 +220,13 @@ leaves out the macros (8,333 um2), and utilization counts cells, taps and macros
      - 0 (router), 0 (deck, sampled windows)
      - 8,335
      - 58.9%
+   * - :doc:`release 1.1, second build <2026-12-24-release-1.1-second>`
+     - cb66a51
+     - clean-checkout build of the release commit through the ECO and hand-off views, ``make signoff`` under the release bars: SIGNOFF PASS with ``rebuilt`` 7 of 7, the same layout digests as the first release run; DRC draws of seeds 12 to 20
+     - +35.1
+     - 0
+     - +3.7
+     - 0
+     - 0 (router), 0 (deck, 220 of 304 windows over twenty-one draws)
+     - 8,335
+     - 58.9%
