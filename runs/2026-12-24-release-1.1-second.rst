@@ -19,7 +19,7 @@ the clock report and the hand-off timing failed because sign-off had written no 
 same checkout then ran ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` from 06:46 to 07:30. Every flow
 stage was up to date (``Nothing to be done`` for synthesis to route, ``eco: up to date``), so that command
 wrote the hand-off views again from the same databases and ran sign-off and the project's checks. The
-record was renewed in a run of its own started beside it.
+record was renewed in a run of its own started beside it (Record, below).
 
 Verdict
 -------
@@ -114,6 +114,35 @@ the ECO's final DEF equals C's byte for byte. The ECO made the same repair as in
 So three builds from three free-slot orders, two clean checkouts and one shuffled build, reached the
 same layout through the ECO, and ``layout_repeatability`` was removed from ``signoff/pending``, which is
 now gone.
+
+Record
+------
+
+``signoff run signoff/quena_rcs.toml -j 4 --record --out build/signoff/record`` ran on the same build from
+06:55 to 07:45 and gave ``SIGNOFF PASS quena_rcs: 30 passed; not applicable: frozen, antenna, levels,
+record``, with ``record`` writing 15 figures to ``runs/signoff.csv``. Five changed from release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - ``cell_area_um2``
+     - 8,263.03
+     - 8,335.17
+   * - ``setup_slack_ns``
+     - 0.026784
+     - 0.035078
+   * - ``hold_slack_ns``
+     - 0.00629
+     - 0.003661
+   * - ``power_mw``
+     - 116.076
+     - 116.072
+   * - ``wire_length_um``
+     - 458,286
+     - 460,577
 
 Hand-off views
 --------------
