@@ -70,11 +70,12 @@ limits hold the die to 29,320 um2, and their `cells` figure of 100,000 is twice 
 ## Release history
 
 Release 1.0, commit 00f4759, has no spare cells, and its layout follows the database's order of free
-slots, so it is rebuilt from its own commit and can route differently on another machine. A clean
+slots, so it is rebuilt from a checkout of its own commit and can route differently on another machine. A clean
 checkout of commit 3412e58, whose build inputs are that release's, gave SIGNOFF PASS (31 checks, 3 not
 applicable) in one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`, with setup +26.8 ps (`func`, SS),
 hold +6.3 ps (FF), clock insertion 245.9 to 308.7 ps (`clk`), IR drop 2.04% VDD and 1.47% VSS, SLVT 3.7%,
-116.1 mW, and DRC clean in 202 of 304 windows over ten draws (`runs/2026-12-23-clean-signoff.rst`).
+116.1 mW (`runs/2026-12-23-clean-signoff.rst`), and DRC clean in 202 of 304 windows over ten draws
+(`runs/2026-12-23-release.rst`).
 
 ## Closed and open
 
@@ -83,10 +84,11 @@ model and its tests, the full-size RTL at `NUM_CLASSES` = 3 and its freeze with 
 testbench with its coverage and mutants, the proof of the class re-grant spacing on which two shaper
 flags rely, the stack set-up, the constraints of both modes, the flow to a routed GDS with its ECO, the
 sign-off of release 1.1 under the release bars from a clean checkout, with the project's own checks, a
-layout that follows only the inputs, spare cells for metal-only fixes, and the hand-off: routed database, GDS, abstract, timing models of both modes at SS and FF,
-netlist, parasitics, constraints with every value resolved, scan chain order and the stack set-up
-script, with the integration notes (`doc/integration.rst`). The abstract, the four timing models and the two hand-off
-constraint files are committed under `handoff/` and held to the rebuilt ones by sign-off.
+layout that follows only the inputs, spare cells for metal-only fixes, and the hand-off: routed
+database, GDS, abstract, timing models of both modes at SS and FF, netlist, parasitics, constraints with
+every value resolved, scan chain order and the stack set-up script, with the integration notes
+(`doc/integration.rst`). The abstract, the four timing models and the two hand-off constraint files are
+committed under `handoff/` and held to the rebuilt ones by sign-off.
 
 Open:
 - The ECO cannot keep the routed wires with the installed detailed router, so it routes every signal
