@@ -164,8 +164,15 @@ In a cycle with ``ms_valid`` high, a front-panel descriptor is given as:
 
 A recirculated descriptor is given as:
 
-* ``ms_desc[63:0]`` equal to the accepted ``rc_desc`` word, and ``ms_desc[127:64]`` all 0,
+* ``ms_desc[63:0]`` equal to the accepted ``rc_desc`` word, and ``ms_desc[127:65]`` all 0,
+* ``ms_desc[64]`` 0 in release 1.1. In release 1.2 it is the excess mark: 1 when ``MARK_EXCESS`` is set
+  and the descriptor was granted as an excess request, and 0 for a conforming grant,
 * ``ms_recirc`` 1, ``ms_port`` the port, ``ms_class`` the class.
+
+A front-panel descriptor is never marked, since its ``ms_desc[64]`` is the accepted bit. With
+``MARK_EXCESS`` clear, release 1.2 drives every output exactly as release 1.1 does in every cycle, and
+only the read data of ``INFO`` differs. The match stage can use the mark to drop excess passes first when
+it is congested.
 
 In a cycle with ``ms_valid`` low (an idle slot), ``ms_desc``, ``ms_recirc``, ``ms_port`` and
 ``ms_class`` are all 0.
@@ -332,13 +339,15 @@ is unmapped.
    * - 0x400
      - ``EXCESS_ENABLE``
      - RW
-     - [7:0] bit p lets port p take idle slots beyond its reservation
+     - [7:0] bit p lets port p take idle slots beyond its reservation; [8] ``MARK_EXCESS`` (release 1.2),
+       excess grants are given with ``ms_desc[64]`` set
      - 0
    * - 0x404
      - ``INFO``
      - RO
-     - [3:0] C; [15:8] number of buckets, 8 + 8C
-     - C, 8 + 8C
+     - [3:0] C; [15:8] number of buckets, 8 + 8C; [19:16] ``REVISION``, 1 in release 1.2 and 0 in
+       release 1.1
+     - C, 8 + 8C, revision
    * - 0x440 + 4p
      - ``CLASS_ERRORS[p]``
      - RO
@@ -375,6 +384,11 @@ is unmapped.
      - RO
      - [8:0] descriptors of port p, class c held in its region and head register
      - 0
+
+``MARK_EXCESS`` follows the rules of every register: a write takes effect for grants from the third core
+cycle after it at the latest, a core reset clears it, and an APB reset keeps it. Note that software
+written for release 1.1 that writes 1 to the undefined bits of ``EXCESS_ENABLE`` turns marking on in
+release 1.2. Such software should write those bits as 0, or read ``REVISION`` first.
 
 The counters are 32 bits and wrap. A counter read returns the count of every event up to the core cycle
 before the one in which the read is performed. An event in that cycle is counted but not returned.

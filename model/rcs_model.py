@@ -10,6 +10,8 @@ FP_READY_LIMIT = 64
 SKID_ENTRIES = 2
 MIN_INTERVAL = 80
 ONE_TOKEN = 256
+MARK_EXCESS = 1 << 8
+REVISIONS = {"1.1": 0, "1.2": 1}
 
 IDLE, FRONT_PANEL, CONFORMING, EXCESS = range(4)
 
@@ -185,10 +187,15 @@ class RequeuePort:
 
 
 class RcsModel:
-    def __init__(self, classes=4, prefetch_entries=4, record=False):
+    def __init__(self, classes=4, prefetch_entries=4, record=False, release="1.1"):
         if not 3 <= classes <= 6:
             raise ValueError("classes must be 3 to 6")
+        if release not in REVISIONS:
+            raise ValueError("release must be 1.1 or 1.2")
         self.classes = classes
+        self.release = release
+        self.revision = REVISIONS[release]
+        self.excess_enable_bits = 0x1FF if self.revision else 0xFF
         self.bucket_count = PORTS + PORTS * classes
         self.prefetch_entries = prefetch_entries
         self.record = record
@@ -323,7 +330,7 @@ class RcsModel:
         elif name == "BUCKET":
             value = data & 1
         elif name == "EXCESS_ENABLE":
-            value = data & 0xFF
+            value = data & self.excess_enable_bits
         else:
             return False
         self.writes.append((name, index, value))
@@ -349,7 +356,7 @@ class RcsModel:
         elif name == "EXCESS_ENABLE":
             value = self.excess_enable
         elif name == "INFO":
-            value = self.classes | self.bucket_count << 8
+            value = self.classes | self.bucket_count << 8 | self.revision << 16
         elif name == "CLASS_ERRORS":
             value = self.ports[index].class_errors & mask32
         elif name == "GRANTS_FP":
@@ -416,7 +423,10 @@ class RcsModel:
             self.grants_fp += 1
         else:
             queue = self.ports[port]
-            captured = MatchOutput(True, rc_desc_granted & 0xFFFFFFFFFFFFFFFF, 1, port, pass_class)
+            desc = rc_desc_granted & 0xFFFFFFFFFFFFFFFF
+            if kind == EXCESS and self.excess_enable & MARK_EXCESS:
+                desc |= 1 << 64
+            captured = MatchOutput(True, desc, 1, port, pass_class)
             queue.visible[pass_class] = None
             queue.pop = pass_class
             self.grants_port[port] += 1

@@ -6,15 +6,18 @@ import pytest
 
 from model import bounds
 from model.bounds import PortSetting
-from model.rcs_model import CONFORMING, EXCESS, FRONT_PANEL, PORTS, SWEEP_CYCLES, RcsModel
+from model.rcs_model import (CONFORMING, EXCESS, FRONT_PANEL, IDLE_OUTPUT, PORTS, SWEEP_CYCLES,
+                             RcsModel)
 from model.scenarios import (Bench, bunched_reservation, configured_model, fp_backlog_worst_case,
                              refill_delays)
 
 FULL = 0xFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFF
+WORD = 0xFFFFFFFFFFFFFFFF
+BIT_64 = 1 << 64
 
 
-def swept(classes=4, record=True):
-    model = RcsModel(classes=classes, record=record)
+def swept(classes=4, record=True, release="1.1"):
+    model = RcsModel(classes=classes, record=record, release=release)
     for _ in range(SWEEP_CYCLES):
         model.step()
     return model
@@ -31,6 +34,7 @@ class Traffic:
     def __init__(self, model):
         self.model = model
         self.sequence = 0
+        self.fp_pattern = FULL
         self.fp_accepted = deque()
         self.rc_accepted = {}
         self.outputs = []
@@ -40,7 +44,7 @@ class Traffic:
         fp_desc = None
         if fp:
             self.sequence += 1
-            fp_desc = FULL ^ self.sequence
+            fp_desc = self.fp_pattern ^ self.sequence
             if model.fp_in_ready:
                 self.fp_accepted.append(fp_desc)
         offers = None
@@ -379,6 +383,40 @@ def test_register_refusals():
     assert model.read(0x0FC) == (0, False)
 
 
+def test_info_gives_the_revision():
+    for classes in (3, 6):
+        count = 8 + 8 * classes
+        assert swept(classes=classes).read(0x404) == (classes | count << 8, True)
+        model = swept(classes=classes, release="1.2")
+        assert model.read(0x404) == (classes | count << 8 | 1 << 16, True)
+        assert not model.write(0x404, 0)
+
+
+def test_mark_excess_read_back_and_core_reset():
+    model = swept(release="1.2")
+    for data, expected in ((0x100, 0x100), (0x1A5, 0x1A5), (0xFFFFFE00, 0), (0xFFFFFFFF, 0x1FF)):
+        assert model.write(0x400, data)
+        model.step()
+        assert model.read(0x400) == (expected, True)
+
+    # mid-traffic core reset
+    traffic = Traffic(model)
+    for n in range(50):
+        traffic.step(fp=True, rc={3: n % 4})
+    model.reset()
+    run(model, SWEEP_CYCLES)
+    assert model.read(0x400) == (0, True)
+    assert model.write(0x400, 0x100)
+    model.step()
+    assert model.read(0x400) == (0x100, True)
+
+    # release 1.1 has no bit 8
+    model = swept()
+    assert model.write(0x400, 0xFFFFFFFF)
+    model.step()
+    assert model.read(0x400) == (0xFF, True)
+
+
 # excess
 
 @pytest.mark.parametrize("setting", ["class disabled", "quantum zero", "port disabled"])
@@ -417,6 +455,63 @@ def test_class_that_can_conform_waits_for_tokens():
     run(model, 1000)
     assert model.grants_port[4] == 6
     assert all(g.kind == CONFORMING for g in model.grants if g.port == 4)
+
+
+def excess_mark_run(release, control):
+    # port 1 holds far more tokens than one class can spend and port 5 has no bucket settings,
+    # which leaves port 1 only conforming grants and port 5 only excess grants
+    model = swept(release=release)
+    for bucket in (1, model.class_bucket(1, 0)):
+        model.set_bucket(bucket, interval=80, quantum=40 * 256, depth=80, enable=1)
+    assert model.set_excess_enable(control)
+    traffic = Traffic(model)
+    outputs = []
+    for n in range(1200):
+        if n % 7 == 0:
+            traffic.fp_pattern ^= BIT_64
+        rc = {1: 0} if n % 4 == 0 else {5: 2} if n % 4 == 2 else None
+        outputs.append(traffic.step(fp=n % 5 < 2, rc=rc))
+    for _ in range(100):
+        outputs.append(traffic.step())
+    return model, traffic, outputs
+
+
+@pytest.mark.parametrize("release, control, marking", [
+    ("1.1", 0, False),
+    ("1.1", 0xFFFFFF00, False),
+    ("1.2", 0, False),
+    ("1.2", 0xFFFFFE00, False),
+    ("1.2", 0x100, True),
+], ids=["1.1", "1.1 bit 8 written", "1.2 clear", "1.2 undefined bits", "1.2 marking"])
+def test_excess_mark_on_the_output(release, control, marking):
+    model, traffic, _ = excess_mark_run(release, control)
+    assert sum(sum(port.drops) for port in model.ports) == 0
+    assert len(model.grants) == len(traffic.outputs)
+
+    kinds = {}
+    fp_bits = set()
+    for grant, output in zip(model.grants, traffic.outputs):
+        kinds[grant.kind, grant.port] = kinds.get((grant.kind, grant.port), 0) + 1
+        if grant.kind == FRONT_PANEL:
+            desc = traffic.fp_accepted.popleft()
+            assert output.desc == desc
+            fp_bits.add(desc >> 64 & 1)
+            continue
+        assert (output.recirc, output.port, output.pass_class) == (1, grant.port, grant.pass_class)
+        expected = traffic.rc_accepted[(grant.port, grant.pass_class)].popleft()
+        assert output.desc & WORD == expected
+        mark = grant.kind == EXCESS and marking
+        assert output.desc >> 64 == mark
+    assert set(kinds) == {(FRONT_PANEL, 0), (CONFORMING, 1), (EXCESS, 5)}
+    assert min(kinds.values()) > 100
+    assert fp_bits == {0, 1}
+    assert model.ms == IDLE_OUTPUT
+
+
+def test_release_1_2_with_mark_clear_drives_release_1_1_outputs():
+    _, _, old = excess_mark_run("1.1", 0xFFFFFE00)
+    _, _, new = excess_mark_run("1.2", 0xFFFFFE00)
+    assert new == old
 
 
 # front-panel backlog and depth rule
