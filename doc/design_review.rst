@@ -218,3 +218,43 @@ the routed wires) was reviewed in the same way before the flow was changed.
      - ``signoff run --only drc --seed N`` on the 1.1 layout, seeds 1 to 20, all clean, and ``make
        drc-windows``: 220 of 304 windows with the release run's draw, the 84 others listed
        (``2026-12-24-release-1.1-second``)
+   * - R19
+     - Release 1.2: the detailed router does not hold the other wires of a routed database. With only the
+       changed nets' wires destroyed it reported 2.17 million violations, and it moves neighbours and
+       clock trunks, so the change would alter every metal mask.
+     - serious
+     - The changed nets are routed in a scratch session read from the patched DEF, with every other net
+       special and its shapes held, and their wiring is spliced into the patched DEF (``eco/route.py``).
+     - ``[frozen]`` of ``signoff/quena_rcs_r12.toml`` with ``layers`` held and at most 60 nets
+       rerouted; not yet run on a routed change
+   * - R20
+     - Layers chosen after the route hold nothing, and a full re-route is a new layout.
+     - serious
+     - The scratch session routes on M2 to M4 with M1 pin access. M5 to M7 and V4 to V6 are held, a net
+       that gains a pin keeps its wires and gets a branch to its existing pin nearest the new ones, and a
+       net that loses a pin is routed again only when its whole wire lies on M1 to M4.
+     - ``frozen`` with ``layers`` = M5, M6, M7, V4, V5, V6; not yet run on a routed change
+   * - R21
+     - The change's configuration cannot include the release configuration, since included files cannot
+       override one another.
+     - serious
+     - ``signoff/quena_rcs_r12.toml`` includes the locked limits and ``signoff/quena_rcs_shared.toml`` and
+       gives its own design, files, ``[frozen]`` and goals.
+     - ``signoff validate`` and ``--only lock`` pass; ``--only frozen`` on release 1.1 read back from its
+       DEF: 10 of 10 items, 0 nets rerouted (``2026-12-24-release-1.1-rebuild``)
+   * - R22
+     - The new output term escapes the ready reset: the ``ms_*`` registers reset one edge before
+       ``grant_conforming`` and the new bit, so an OR at the D pin of ``ms_desc[64]`` gives 1 with
+       ``ms_valid`` low after a core reset that follows an excess grant.
+     - serious
+     - The term sits inside the ready reset in the RTL. In the patch it is taken from the D net of
+       ``ms_recirc``, which the ready reset already holds low.
+     - a bench run with a core reset one cycle after an excess grant, and ``equiv`` against the patched
+       synthesis; neither run yet
+   * - R23
+     - One scan chain record cannot serve both releases: the new register lengthens its chain and
+       changes its inversion.
+     - serious
+     - The patch writes release 1.2's chain record beside its results, and release 1.1's stays as it is.
+       The register joins a 633-register chain between two registers of its own leaf clock net.
+     - the scan shift simulation of both releases; release 1.2's not run yet

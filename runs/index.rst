@@ -230,3 +230,23 @@ leaves out the macros (8,333 um2), and utilization counts cells, taps and macros
      - 0 (router), 0 (deck, 220 of 304 windows over twenty-one draws)
      - 8,335
      - 58.9%
+   * - :doc:`release-1.1-rebuild <2026-12-24-release-1.1-rebuild>`
+     - 3134069
+     - clean-checkout rebuild of release 1.1 as the base of release 1.2, ``make signoff`` under the release bars: SIGNOFF PASS, ``rebuilt`` 7 of 7, the same layout digests as the release runs
+     - +35.1
+     - 0
+     - +3.7
+     - 0
+     - 0 (router), 0 (deck, the run's own draw)
+     - 8,335
+     - 58.9%
+   * - :doc:`r12-patch-trial <2026-12-24-r12-patch-trial>`
+     - 69f7ad7
+     - release 1.2 patch of eight spares on the release 1.1 database and scratch route of its 19 nets on M2 to M4 (not yet spliced)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router, scratch session)
+     - 8,335
+     - 58.9%
