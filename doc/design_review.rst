@@ -226,14 +226,16 @@ the routed wires) was reviewed in the same way before the flow was changed.
      - The changed nets are routed in a scratch session read from the patched DEF, with every other net
        special and its shapes held, and their wiring is spliced into the patched DEF (``eco/route.py``).
      - ``[frozen]`` of ``signoff/quena_rcs_r12.toml`` with ``layers`` held and at most 60 nets
-       rerouted; not yet run on a routed change
+       rerouted: PASS, 19 nets rerouted, 0 cells changed, on the spliced database of a hand run
+       (``2026-12-24-r12-patch-trial``)
    * - R20
      - Layers chosen after the route hold nothing, and a full re-route is a new layout.
      - serious
      - The scratch session routes on M2 to M4 with M1 pin access. M5 to M7 and V4 to V6 are held, a net
        that gains a pin keeps its wires and gets a branch to its existing pin nearest the new ones, and a
        net that loses a pin is routed again only when its whole wire lies on M1 to M4.
-     - ``frozen`` with ``layers`` = M5, M6, M7, V4, V5, V6; not yet run on a routed change
+     - ``frozen`` with ``layers`` = M5, M6, M7, V4, V5, V6: PASS on the spliced database of a hand run
+       (``2026-12-24-r12-patch-trial``)
    * - R21
      - The change's configuration cannot include the release configuration, since included files cannot
        override one another.

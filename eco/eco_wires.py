@@ -60,8 +60,8 @@ def def_patches(def_path):
     return patches
 
 
-def make_special(net, patches, tech):
-    special = odb.dbSWire_create(net, "ROUTED")
+def make_special(net, patches, tech, holder=None):
+    special = odb.dbSWire_create(holder or net, "ROUTED")
     count = 0
     for layer, shapes in paths(net):
         for shape in shapes:

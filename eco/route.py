@@ -2,6 +2,8 @@ import os
 import sys
 import time
 
+import odb
+
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -39,9 +41,8 @@ with open(f"{patch_dir}/changed_nets.txt") as file:
 
 # held wires
 # Every net that is not routed here keeps its wires as special wiring, so
-# the router sees them as fixed shapes and leaves them. A tapped net keeps
-# its old wires the same way, on the net itself, and for the route only the
-# pin it is tapped at and its new pins stay on it.
+# the router sees them as fixed shapes and leaves them. For the route, a
+# tapped net keeps only the pin it is tapped at and its new pins.
 patches = eco_wires.def_patches(patched_def)
 held_nets = 0
 held_shapes = 0
@@ -54,14 +55,19 @@ for net in block.getNets():
         if net.getWire() is not None:
             stop(f"{name} is to be routed whole but has wires")
         continue
-    if net.getWire() is not None:
-        held_shapes += eco_wires.make_special(net, patches, db_tech)
     if kind == "tap":
+        # Neither router takes a net that has special wiring of its own, so
+        # a tapped net's old wires are held on a special net beside it.
+        holder = odb.dbNet_create(block, f"{name}_held")
+        holder.setSpecial()
+        held_shapes += eco_wires.make_special(net, patches, db_tech, holder)
         keep = set(plans[name][1])
         for iterm in list(net.getITerms()):
             if f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" not in keep:
                 iterm.disconnect()
         continue
+    if net.getWire() is not None:
+        held_shapes += eco_wires.make_special(net, patches, db_tech)
     net.setSpecial()
     for iterm in net.getITerms():
         iterm.setSpecial()

@@ -3,8 +3,7 @@ Release 1.2: first patch and scratch route on the release 1.1 database
 
 ``eco/patch.py`` and ``eco/route.py`` were run by hand on a release 1.1 final database whose digests
 equal the release record (``eco/6_final`` 1de41865bd8a3be5, order 08d2b10cc8cbe758, routes
-0d64dbb042062495), from the working checkout at 69f7ad7 with these scripts uncommitted. They are not yet
-called by make, and no final database, GDS or sign-off of release 1.2 exists yet.
+0d64dbb042062495), from the working checkout at 69f7ad7 with these scripts uncommitted.
 
 Patch
 -----
@@ -43,25 +42,76 @@ Scratch route
 -------------
 
 The scratch session read the patched DEF, held 59,327 nets as special wiring (1,288,260 shapes, patches
-read from the DEF) and routed the 19 nets with the signal layers set to M2 to M4:
+read from the DEF) and routed the changed nets with the signal layers set to M2 to M4.
+
+In the first complete run the tapped nets kept their old wires as special wiring of their own. Neither
+router took them then: global routing reported ``Routed nets: 12`` of 19, and the seven tapped nets came
+out of the detailed route with no new wire, so the splice stopped (``splice: _00239_ has no routing``).
+Their old wires are now held on a special net beside each of them (``NAME_held``), and the tapped net keeps
+only the pin it is tapped at and its new pins. The second run routed all 19:
 
 .. code-block:: text
 
+   [INFO GRT-0014] Routed nets: 19
+   [INFO DRT-0199]   Number of violations = 132.
+   [INFO DRT-0199]   Number of violations = 22.
+   ...
    [INFO DRT-0199]   Number of violations = 0.
-   Total wire length = 173 um.
-   Total wire length on LAYER M2 = 43 um.
-   Total wire length on LAYER M3 = 62 um.
-   Total wire length on LAYER M4 = 67 um.
+   Total wire length = 342 um.
+   Total wire length on LAYER M2 = 92 um.
+   Total wire length on LAYER M3 = 93 um.
+   Total wire length on LAYER M4 = 156 um.
    Total wire length on LAYER M5 = 0 um.
-   Total number of vias = 343.
-   route: 167 s
+   route: 244 s
 
-The first try stopped on a patch written with ``TAPER``, which the patch reader did not know, and the
-second on the deprecated ``-bottom_routing_layer`` option of ``detailed_route``. Both were fixed in the
-scripts before this run.
+Because the router took the held wires of a tapped net as another net's, a new branch keeps a
+different-net spacing from them, which is stricter than the kit asks of one net.
+
+Two earlier tries stopped on a patch written with ``TAPER``, which the patch reader did not know, and on
+the deprecated ``-bottom_routing_layer`` option of ``detailed_route``. Both were fixed in the scripts.
+
+Splice
+------
+
+``eco/splice.py`` put the 19 routes into the patched DEF, whole for the 12 nets routed whole and as further
+``NEW`` statements after the old wires for the 7 tapped nets, and ``eco/final.tcl`` read the result into
+a new database with the flow's LEF files.
+
+The change's ``frozen`` check (``signoff run signoff/quena_rcs_r12.toml --only frozen``), with the spliced
+database standing in for the final one, held it to the rebuilt release 1.1 database with ``keep`` =
+base_layers, pins, pin_order, outline and ``layers`` = M5, M6, M7, V4, V5, V6:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 196 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Goal
+   * - ``cells_added``
+     - 0
+     - at most 0
+   * - ``cells_removed``
+     - 0
+     - at most 0
+   * - ``cells_resized``
+     - 0
+     - at most 0
+   * - ``cells_moved``
+     - 0
+     - at most 0
+   * - ``nets_rerouted``
+     - 19
+     - at most 60
+
+So every cell and fill of release 1.1 keeps its type and place, and M5 to M7 with V4 to V6 are unchanged.
 
 Not done yet
 ------------
 
-The routed nets are not yet spliced into the patched DEF, so there is no release 1.2 final database,
-GDS, timing, ``frozen`` figure, DRC draw or sign-off. The testbench patch is not committed.
+The spliced database has not been through the flow's final report and GDS step, so there is no release
+1.2 GDS, timing, DRC draw or sign-off yet. None of these steps is called by make yet. The testbench patch
+is not committed.

@@ -242,7 +242,7 @@ leaves out the macros (8,333 um2), and utilization counts cells, taps and macros
      - 58.9%
    * - :doc:`r12-patch-trial <2026-12-24-r12-patch-trial>`
      - 69f7ad7
-     - release 1.2 patch of eight spares on the release 1.1 database and scratch route of its 19 nets on M2 to M4 (not yet spliced)
+     - release 1.2 patch of eight spares on the release 1.1 database, scratch route of its 19 nets on M2 to M4 and splice: ``frozen`` PASS with 0 cells added, removed, resized or moved, 19 nets rerouted, M5 to M7 held
      - n/a
      - n/a
      - n/a

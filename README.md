@@ -93,10 +93,11 @@ committed under `handoff/` and held to the rebuilt ones by sign-off.
 Open:
 - Release 1.2 (`MARK_EXCESS`, `INFO.REVISION`) is under way as a metal-only change of the release 1.1
   layout: the specification, model, RTL patch (`eco/rtl.patch`) and the change's sign-off configuration
-  (`signoff/quena_rcs_r12.toml`) are in, and the patch and the scratch route of its 19 nets on M2 to M4
-  ran with 0 router violations (`runs/2026-12-24-r12-patch-trial.rst`). The splice into the final
-  database, the testbench patch, the make targets, the sign-off of the change and its DRC draws are not
-  done. A clean-checkout rebuild of release 1.1 on this machine gave SIGNOFF PASS and the release's
+  (`signoff/quena_rcs_r12.toml`) are in. The patch of eight spares, the scratch route of its 19 nets on
+  M2 to M4 (0 router violations) and the splice ran by hand, and the change's `frozen` check passed with
+  0 cells added, removed, resized or moved and 19 nets rerouted (`runs/2026-12-24-r12-patch-trial.rst`).
+  The final report and GDS of the change, its timing, the testbench patch, the make targets, the
+  change's sign-off and its DRC draws are not done. A clean-checkout rebuild of release 1.1 on this machine gave SIGNOFF PASS and the release's
   digests at every stage (`runs/2026-12-24-release-1.1-rebuild.rst`).
 - The ECO cannot keep the routed wires with the installed detailed router, so it routes every signal
   wire again, keeping placement and global routes (integration notes, ECO procedure).
