@@ -240,7 +240,7 @@ the routed wires) was reviewed in the same way before the flow was changed.
      - The change's configuration cannot include the release configuration, since included files cannot
        override one another.
      - serious
-     - ``signoff/quena_rcs_r12.toml`` includes the locked limits and ``signoff/quena_rcs_shared.toml`` and
+     - ``signoff/quena_rcs_r12.toml`` includes the locked limits and ``signoff/quena_rcs_common.toml`` and
        gives its own design, files, ``[frozen]`` and goals.
      - ``signoff validate`` and ``--only lock`` pass; ``--only frozen`` on release 1.1 read back from its
        DEF: 10 of 10 items, 0 nets rerouted (``2026-12-24-release-1.1-rebuild``)

@@ -1,4 +1,4 @@
-include = ["signoff/quena_rcs.limits.toml", "signoff/quena_rcs_shared.toml"]
+include = ["signoff/quena_rcs.limits.toml", "signoff/quena_rcs_common.toml"]
 design = "design.json"
 patience = 3
 

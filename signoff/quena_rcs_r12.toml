@@ -1,6 +1,6 @@
 # Release 1.2: the excess mark, made on the release 1.1 layout with spare
 # cells and wires on M1 to M4 alone.
-include = ["signoff/quena_rcs.limits.toml", "signoff/quena_rcs_shared.toml"]
+include = ["signoff/quena_rcs.limits.toml", "signoff/quena_rcs_common.toml"]
 name = "quena_rcs_r12"
 design = "eco/design.json"
 patience = 3
