@@ -8,6 +8,14 @@ equal the release record (``eco/6_final`` 1de41865bd8a3be5, order 08d2b10cc8cbe7
 Patch
 -----
 
+On a copy of the database with one filler moved by one site (``tests/cases/r12_base_moved_cell.tcl``)
+the patch stopped before any change and wrote nothing:
+
+.. code-block:: text
+
+   patch: STOP, build/checks/cases/r12_base_moved_cell.odb has digests 141808 6d801f58aaa75d7e 08d2b10cc8cbe758 0d64dbb042062495, release 1.1 has 141808 1de41865bd8a3be5 08d2b10cc8cbe758 0d64dbb042062495
+
+
 The patch checked the digests (about 60 s), then connected eight spare cells and wrote the patched
 database and DEF, the list of nets to route and release 1.2's chain record:
 
