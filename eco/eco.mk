@@ -12,5 +12,5 @@ $(R12_SOURCES)/.patched: $(R12_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
 	rm -rf $(R12_SOURCES)
 	mkdir -p $(R12_SOURCES)
 	cp -r rtl tb $(R12_SOURCES)/
-	for patch in $(R12_PATCHES); do [ -s $$patch ] || continue; patch -d $(R12_SOURCES) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	for patch in $(R12_PATCHES); do [ -s $$patch ] || continue; patch -d $(R12_SOURCES) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
