@@ -6,7 +6,6 @@ PYTHON ?= python3
 
 include flow/flow.mk
 include scripts/checks.mk
-include eco/eco.mk
 
 .PHONY: test ci model-test bench mutants grant-spacing early signoff eco-frozen clean
 

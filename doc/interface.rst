@@ -213,7 +213,7 @@ Timing of a grant
 * With the front panel backlogged and no recirculation traffic, ``ms_valid`` is high in every cycle, so
   the front panel is granted at 850 M slots/s.
 * Two grants of the same class are at least four cycles apart. A class whose region holds another
-  descriptor can be granted again from the fourth cycle after its last grant. Grants of different classes
+  descriptor when it is granted requests the slot again from the fourth cycle after that grant. Grants of different classes
   and ports can follow each other in consecutive cycles.
 * Descriptors of one class appear on ``ms_*`` in the order in which the port accepted them. Descriptors of
   the front panel appear in the order accepted.
@@ -241,7 +241,7 @@ A descriptor accepted on port p is handled in arrival order:
 
 A discarded descriptor never blocks another class or port. ``rc_ready[p]`` depends only on the skid of
 port p: it is low only while the skid holds descriptors that wait for the queue macro, which serves one
-access a cycle and gives a head reload priority over a queue write. Every grant of a port can cause a
+access a cycle and gives a head reload priority over a queue write, or for a head register. Every grant of a port can cause a
 reload, so a port that is granted in consecutive cycles can hold its queue writes back. While a port is
 granted at most once in two cycles and is offered descriptors at most once in two cycles, its
 ``rc_ready`` stays high.
@@ -410,7 +410,9 @@ Resources shared by requests
    * - Head register of a class
      - reload from the region, direct load of an arriving descriptor
      - A descriptor is loaded directly only when its region and head are empty and no reload of the class
-       is in flight. Otherwise it goes through the region, so order within a class is kept.
+       is in flight. A descriptor whose class's head leaves in this cycle with the region empty waits one
+       cycle in the skid and is then loaded directly. Otherwise it goes through the region, so order within
+       a class is kept.
    * - Front-panel prefetch
      - buffer read, direct load from the input register
      - The direct load is used only while the buffer is empty and no buffer read is in flight, so order is

@@ -95,13 +95,7 @@ class RequeuePort:
 
     def idle(self):
         return (self.input_register is None and not self.skid and self.pop < 0
-                and not any(self.reload) and self.reload_wanted() < 0)
-
-    def reload_wanted(self):
-        for c in range(self.classes):
-            if not self.head_valid[c] and self.region[c] and self.reload[c] is None:
-                return c
-        return -1
+                and not any(self.reload))
 
     def fill(self, c):
         return len(self.region[c]) + self.head_valid[c] + (self.reload[c] is not None)
@@ -119,14 +113,11 @@ class RequeuePort:
         reload = self.reload
         pop = self.pop
 
-        # head reload, ahead of any queue write
-        if pop >= 0 and region[pop]:
-            chosen = pop
-        else:
-            chosen = self.reload_wanted()
-        busy = chosen >= 0
+        # head reload in the pop's cycle, ahead of any queue write
+        busy = pop >= 0 and bool(region[pop])
+        leaving = pop if pop >= 0 and not busy else -1
         if busy:
-            reload[chosen] = (cycle + 2, region[chosen].popleft())
+            reload[pop] = (cycle + 2, region[pop].popleft())
 
         # skid entries in arrival order, then the input register
         waiting = list(self.skid)
@@ -152,8 +143,17 @@ class RequeuePort:
             if blocked >> c & 1:
                 skid.append(entry)
                 continue
-            if loaded is None and not head_valid[c] and not region[c] and reload[c] is None:
-                loaded = entry
+            if not head_valid[c] and not region[c] and reload[c] is None:
+                if loaded is None:
+                    loaded = entry
+                    continue
+                blocked |= 1 << c
+                skid.append(entry)
+                continue
+            # a head leaving with an empty region is loaded directly in the next cycle
+            if c == leaving:
+                blocked |= 1 << c
+                skid.append(entry)
                 continue
             if not busy and len(region[c]) < self.region_entries:
                 region[c].append(entry[1])
@@ -180,6 +180,9 @@ class RequeuePort:
             self.head[c] = loaded[1]
             head_valid[c] = True
             self.visible[c] = cycle + 2
+        for c in range(self.classes):
+            if region[c] and not head_valid[c] and reload[c] is None:
+                raise AssertionError("region without a head or a reload")
 
         # ready keeps a skid entry free for the descriptor that may arrive while this one waits
         self.input_register = incoming

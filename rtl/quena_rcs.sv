@@ -57,6 +57,7 @@ module quena_rcs #(
   logic [7:0]                           grant_port_select;
   logic [2:0]                           grant_port;
   logic [2:0]                           grant_class;
+  logic                                 grant_conforming;
   logic                                 grant_idle;
   logic [NUM_BUCKETS-1:0]               debit;
 
@@ -77,6 +78,7 @@ module quena_rcs #(
   logic [NUM_BUCKETS-1:0]               cfg_enable;
   logic [NUM_BUCKETS-1:0]               depth_write;
   logic [7:0]                           cfg_excess_enable;
+  logic                                 cfg_mark_excess;
 
   logic                                 req;
   logic                                 req_write;
@@ -160,6 +162,7 @@ module quena_rcs #(
     .grant_port_select (grant_port_select),
     .grant_port        (grant_port),
     .grant_class       (grant_class),
+    .grant_conforming  (grant_conforming),
     .grant_idle        (grant_idle),
     .debit             (debit)
   );
@@ -212,6 +215,8 @@ module quena_rcs #(
     .grant_port_select (grant_port_select),
     .grant_port        (grant_port),
     .grant_class       (grant_class),
+    .grant_conforming  (grant_conforming),
+    .mark_excess       (cfg_mark_excess),
     .ms_valid          (ms_valid),
     .ms_desc           (ms_desc),
     .ms_recirc         (ms_recirc),
@@ -240,6 +245,7 @@ module quena_rcs #(
     .cfg_enable        (cfg_enable),
     .depth_write       (depth_write),
     .cfg_excess_enable (cfg_excess_enable),
+    .cfg_mark_excess   (cfg_mark_excess),
     .sweep_done        (sweep_done),
     .bucket_tokens     (bucket_tokens),
     .bucket_scheduled  (bucket_scheduled),

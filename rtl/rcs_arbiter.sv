@@ -18,6 +18,7 @@ module rcs_arbiter #(
   output logic [7:0]                    grant_port_select,
   output logic [2:0]                    grant_port,
   output logic [2:0]                    grant_class,
+  output logic                          grant_conforming,
   output logic                          grant_idle,
   output logic [NUM_BUCKETS-1:0]        debit
 );
@@ -50,7 +51,6 @@ module rcs_arbiter #(
   logic [7:0][NUM_CLASSES-1:0]  grant;
   logic [NUM_BUCKETS-1:0]       debit_now;
 
-  logic                         grant_conforming;
   logic [7:0][NUM_CLASSES-1:0]  grant_matrix;
   logic                         grant_decided;
   logic [NUM_CLASSES-1:0]       grant_class_select;

@@ -12,6 +12,8 @@ module rcs_output #(
   input  logic [7:0]                          grant_port_select,
   input  logic [2:0]                          grant_port,
   input  logic [2:0]                          grant_class,
+  input  logic                                grant_conforming,
+  input  logic                                mark_excess,
 
   output logic                                ms_valid,
   output logic [127:0]                        ms_desc,
@@ -65,7 +67,8 @@ module rcs_output #(
       ms_class <= '0;
     end else begin
       ms_valid <= grant_fp || recirculated;
-      ms_desc[127:64] <= fp_desc[127:64] & {64{grant_fp}};
+      ms_desc[127:65] <= fp_desc[127:65] & {63{grant_fp}};
+      ms_desc[64] <= (fp_desc[64] & grant_fp) | (mark_excess & recirculated & !grant_conforming);
       ms_desc[63:0] <= (fp_desc[63:0] & {64{grant_fp}}) | recirculated_desc;
       ms_recirc <= recirculated;
       ms_port <= grant_port;

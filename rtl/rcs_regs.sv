@@ -21,6 +21,7 @@ module rcs_regs #(
   output logic [NUM_BUCKETS-1:0]                 cfg_enable,
   output logic [NUM_BUCKETS-1:0]                 depth_write,
   output logic [7:0]                             cfg_excess_enable,
+  output logic                                   cfg_mark_excess,
 
   input  logic                                   sweep_done,
   input  logic [NUM_BUCKETS-1:0][15:0]           bucket_tokens,
@@ -38,7 +39,8 @@ module rcs_regs #(
 
   localparam int NUM_COUNTERS = 18 + 8 * NUM_CLASSES;
   localparam int MIN_INTERVAL = 80;
-  localparam logic [31:0] INFO = {16'b0, 8'(NUM_BUCKETS), 4'b0, 4'(NUM_CLASSES)};
+  localparam logic [3:0] REVISION = 4'd1;
+  localparam logic [31:0] INFO = {12'b0, REVISION, 8'(NUM_BUCKETS), 4'b0, 4'(NUM_CLASSES)};
 
   typedef enum logic [1:0] {
     IDLE,
@@ -274,13 +276,16 @@ module rcs_regs #(
     if (rst) begin
       cfg_enable <= '0;
       cfg_excess_enable <= '0;
+      cfg_mark_excess <= 1'b0;
     end else begin
       for (int b = 0; b < NUM_BUCKETS; b++) begin
         if (write_now && access_page == 4'h3 && access_index == 6'(b))
           cfg_enable[b] <= access_data[0];
       end
-      if (write_now && access_page == 4'h4)
+      if (write_now && access_page == 4'h4) begin
         cfg_excess_enable <= access_data[7:0];
+        cfg_mark_excess <= access_data[8];
+      end
     end
   end
 
@@ -334,7 +339,7 @@ module rcs_regs #(
 
   always_comb begin
     case (access_index)
-      6'd0: misc_read = {24'b0, cfg_excess_enable};
+      6'd0: misc_read = {23'b0, cfg_mark_excess, cfg_excess_enable};
       6'd1: misc_read = INFO;
       6'd32: misc_read = counter[0];
       6'd41: misc_read = counter[1];

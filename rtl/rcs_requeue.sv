@@ -60,7 +60,7 @@ module rcs_requeue #(
   logic [NUM_CLASSES-1:0]                       class_full;
   logic [NUM_CLASSES-1:0]                       direct_ready;
   logic [NUM_CLASSES-1:0]                       pop_select;
-  logic [NUM_CLASSES-1:0]                       reload_waiting;
+  logic [NUM_CLASSES-1:0]                       head_leaving;
   logic [NUM_CLASSES-1:0]                       reload_select;
   logic                                         reload_issue;
   logic [NUM_CLASSES-1:0]                       accept_direct;
@@ -122,20 +122,16 @@ module rcs_requeue #(
     assign region_empty[c] = read_pointer[c] == write_pointer[c] && read_lap[c] == write_lap[c];
     assign class_full[c] = class_count[c] == COUNT_WIDTH'(CAPACITY);
     assign direct_ready[c] = !head_valid[c] && region_empty[c] && !reload_landing[c];
-    assign reload_waiting[c] = !region_empty[c] && !head_valid[c] && !reload_landing[c];
+    assign head_leaving[c] = pop_select[c] && region_empty[c];
     assign accept_direct[c] = candidate_select[c] && direct_ready[c];
-    assign accept_write[c] = candidate_select[c] && !direct_ready[c] && !class_full[c] && !reload_issue;
+    assign accept_write[c] = candidate_select[c] && !direct_ready[c] && !head_leaving[c] && !class_full[c] && !reload_issue;
     assign drop_now[c] = candidate_select[c] && class_full[c];
     assign fill_level[c] = 9'(class_count[c]);
   end
 
-  // a class already waiting for its reload goes ahead of a fresh pop, which then waits in turn
-  always_comb begin
-    if (|reload_waiting)
-      reload_select = reload_waiting & ~(reload_waiting - 1'b1);
-    else
-      reload_select = pop_select & ~region_empty;
-  end
+  // an arrival for a head that leaves with an empty region waits a cycle and then loads directly,
+  // since a region write would need a reload that can delay the next popped class by a cycle
+  assign reload_select = pop_select & ~region_empty;
 
   assign reload_issue = |reload_select;
   assign write_issue = |accept_write;

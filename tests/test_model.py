@@ -131,6 +131,21 @@ def test_class_regrant_at_least_four_cycles_apart():
     assert {b - a for a, b in zip(cycles, cycles[1:])} == {4}
 
 
+def test_backlogged_class_is_granted_every_fourth_cycle_beside_excess_classes():
+    # port 6, class 1 conforming with a backlog, classes 0 and 2 excess, every class offered
+    # a descriptor in turn, so an excess head often leaves as its next descriptor arrives
+    model = configured_model({6: (80, 80 * 256, 80), 8 + 6 * 3 + 1: (80, 80 * 256, 80)},
+                             classes=3, record=True)
+    bench = Bench(model, fp_rate=(0, 1))
+    bench.backlog_classes(6, [0, 1, 2])
+    for _ in range(4000):
+        bench.step()
+    cycles = [grant.cycle for grant in model.grants if grant.kind == CONFORMING]
+    assert len(cycles) > 900
+    assert {b - a for a, b in zip(cycles[10:], cycles[11:])} == {4}
+    assert any(grant.kind == EXCESS for grant in model.grants)
+
+
 def test_match_stage_encoding_and_order():
     model = swept()
     model.set_excess_enable(0xFF)
