@@ -28,7 +28,9 @@ Clocks and resets
        by the tester.
 
 Either reset can be applied alone. After a core reset the calendar is cleared for 128 cycles, and APB
-accesses end with ``pslverr`` until the APB side sees core-ready, a few ``pclk`` cycles after the sweep.
+accesses end with ``pslverr`` until the APB side sees core-ready, at most three ``pclk`` cycles after the
+sweep, so an access that starts more than 132 ``clk`` cycles and three ``pclk`` cycles after ``rst_n``
+rises is not refused.
 Software therefore polls a register until it reads without ``pslverr`` before it configures the shaper.
 Traffic can flow from the fifth ``clk`` cycle after ``rst_n`` rises.
 

@@ -39,17 +39,22 @@ A core reset alone empties the front-panel path and every re-entry queue, return
 reset value, clears every counter, and clears the calendar by a sweep of 128 cycles that starts when the
 reset ends. Descriptors that were accepted and had not yet appeared on ``ms_*`` are discarded. Counting
 the first ``clk`` edge that samples ``rst_n`` low as the first, from the third edge until the reset ends, ``fp_in_ready``, ``rc_ready`` and
-``ms_valid`` are low. Both ready outputs rise within five ``clk`` cycles after ``rst_n`` rises, ahead of
-the end of the sweep, so traffic starts while the calendar is still being cleared.
+``ms_valid`` are low. The core reset ends at the third ``clk`` edge that samples ``rst_n`` high, at which
+both ready outputs rise. The logic behind them and the 128-cycle sweep start at the next edge, so traffic
+starts while the calendar is still being cleared.
 
 The core side signals core-ready to the APB side. Core-ready is low from the core reset until the sweep
 has ended. While the APB side sees it low, every APB access ends in its first access cycle with
 ``pslverr`` set and has no effect. The core side also ignores a request that it finds high at the end of
 the sweep until it has seen the request low, so an access that was under way when the core was reset is
-never performed, neither during the sweep nor after it.
+never performed, neither during the sweep nor after it. It ends within five ``pclk`` cycles after
+``rst_n`` falls, without ``pslverr`` only if the core performed it before the reset, whose effect the reset
+then clears.
 
 An APB reset alone returns the APB interface and its handshake state to idle. ``pready``, ``pslverr``
-and ``prdata`` are low from the fourth ``pclk`` edge after ``presetn`` falls until it rises. Traffic, configuration and counters are not affected. An access under way
+and ``prdata`` are low from the fourth ``pclk`` edge after ``presetn`` falls until it rises. The APB reset
+ends at the third ``pclk`` edge that samples ``presetn`` high. An access that starts earlier gets wait
+states until then and is then served. Traffic, configuration and counters are not affected. An access under way
 when the APB reset arrives is abandoned: if its write had already been performed in the core, it stays
 performed. After the APB reset, the APB side raises no new request until it has seen the core side's
 acknowledge low.
@@ -189,7 +194,8 @@ source. A request is one of:
 A class request is conforming when the class bucket and the port bucket of that class are both eligible
 (see Shaper). A class request is excess when it is not conforming and either ``EXCESS_ENABLE`` is set for
 its port or the class can never conform. A class can never conform when its class bucket or its port
-bucket is disabled or has a quantum of zero.
+bucket is disabled or has a quantum of zero. Here the quantum is the ``QUANTUM`` register, from the third
+core cycle after its write, not the quantum of the bucket's refills.
 
 The slot goes to the first of:
 
@@ -213,8 +219,11 @@ Timing of a grant
 * With the front panel backlogged and no recirculation traffic, ``ms_valid`` is high in every cycle, so
   the front panel is granted at 850 M slots/s.
 * Two grants of the same class are at least four cycles apart. A class whose region holds another
-  descriptor when it is granted requests the slot again from the fourth cycle after that grant. Grants of different classes
-  and ports can follow each other in consecutive cycles.
+  descriptor when it is granted requests the slot again from the fourth cycle after that grant. Grants of
+  different classes and ports can follow each other in consecutive cycles.
+* A recirculated descriptor accepted at edge e requests the slot from cycle e+2 at the earliest, and at the
+  latest from the later of the fourth cycle after the grant of the descriptor ahead of it in its class and
+  cycle e+4 plus one cycle for each grant of its port from edge e on.
 * Descriptors of one class appear on ``ms_*`` in the order in which the port accepted them. Descriptors of
   the front panel appear in the order accepted.
 
@@ -268,7 +277,7 @@ bucket. An excess grant takes no tokens.
 Every enabled bucket is refilled once in every I cycles: the refill adds Q and caps the count at 256 D.
 The refills of a bucket follow a fixed schedule of one every I cycles from the first, but each refill can
 land up to L cycles after the cycle in which the calendar reads its due slot, where L is at most 16
-cycles for a port bucket and 72 for a class bucket. The long-run rate of a bucket is therefore exactly
+cycles for a port bucket and 72 for a class bucket. Grants see a refill up to two cycles after it lands. The long-run rate of a bucket is therefore exactly
 Q/I tokens per cycle. The first refill lands within L cycles after the bucket is enabled. An enable
 cannot be written during the calendar sweep, since every access is refused while core-ready is low.
 
@@ -291,8 +300,8 @@ Shaper depth rules. Under those rules ``fp_in_ready`` stays high with the front 
 Registers
 ---------
 
-The registers are 32 bits wide and live in the core domain. The APB side completes each access with wait
-states. An access ends with ``pslverr`` and no effect when:
+The registers are 32 bits wide and live in the core domain. The APB side completes each access with at
+most five wait states at the rated clocks. An access ends with ``pslverr`` and no effect when:
 
 * its address is unmapped,
 * it writes a read-only register,
@@ -391,7 +400,8 @@ written for release 1.1 that writes 1 to the undefined bits of ``EXCESS_ENABLE``
 release 1.2. Such software should write those bits as 0, or read ``REVISION`` first.
 
 The counters are 32 bits and wrap. A counter read returns the count of every event up to the core cycle
-before the one in which the read is performed. An event in that cycle is counted but not returned.
+before the one in which the read is performed. An event in that cycle is counted but not returned. A
+grant or an idle slot is an event of the cycle after its decision, the cycle before it is on ``ms_*``.
 ``FP_FILL`` and ``QUEUE_FILL`` are the state at the cycle of the read and change with traffic.
 
 Resources shared by requests

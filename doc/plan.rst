@@ -103,7 +103,7 @@ n+4, so four places sustain one grant per cycle and three would give at most 750
 
 Class re-grant. The queue learns of a pop one cycle after the grant, reads the next entry of the class
 region, loads the head at the second edge after that, and reports the new head one cycle later, so a class
-can be granted again four cycles after its last grant at the earliest. A port at 100 Gb/s needs one grant
+can be granted again four cycles after its last grant. A port at 100 Gb/s needs one grant
 in 5.7 cycles, which one class can carry alone.
 
 Re-entry queues
@@ -166,7 +166,7 @@ refill is lost to the cap when, for every k of 2 or more,
 
    256 D >= c + kQ - 256 ceil(((k - 1) I - (L - 1) - 3) / 4).
 
-``depth_needed`` in ``model/bounds.py`` evaluates this. For a class at 100 Gb/s (I = 80, Q = 14,
+``depth_needed`` in ``model/bounds.py`` evaluates this. For a class at 100 Gb/s (I = 80, Q = 14 tokens (3584),
 L = 72) it gives D = 26. With D = 15, the rule of Q + 1 alone, the reference model loses 4 of the 28
 reserved slots in every 160 cycles at C = 4 when every second refill waits behind a group of buckets due
 in one slot, and 8 at C = 6. With D = 26 it loses none.
@@ -393,7 +393,7 @@ lie within 20 um of their pins. Signals cross the macros on M5 to M7.
 Clock tree
 ----------
 
-``clk`` enters at the centre of the south edge. A buffer at the pin drives a trunk with double width and
+``clk`` enters at the centre of the south edge. A buffer at the pin drives a trunk with double
 spacing on M5 and M6 to the tree's root at the centre of the core, where the tree fans out in BUFx12
 buffers, with clock wires estimated on M5. The macros' clock pins are taken off the tree builder's macro
 tree: each macro gets a buffer of its own beside its pins, fed two levels above the nearest ungated leaf
@@ -426,8 +426,9 @@ most 0.64 um on M6 and M7, so each feed point now sits on the middle strap of a 
 M7 straps at a 0.8 um pitch, M6 carries 0.544 um straps in pairs, and M5 straps of 0.216 um lie on an
 even 2.7 um pitch, so that every row segment reaches both rails (run c3-slvt). A strap of the kit's 0.544 um drops about 20 mV over
 the 15 um between a feed point and the middle of its span, more than the 18.9 mV (3% of 0.63 V) allowed
-for the whole rail, so the M7 straps were widened until the estimate held. The grid takes a third of M7
-and 29% of M6. Run c3-grid gives the estimate on the placed design as 2.71% on VDD and 1.57% on VSS, with
+for the whole rail, so the M7 straps were widened until the estimate held. The built grid has seven 0.544 um M7
+straps for each rail in every 30 um (about 25% of M7) and eleven pairs of 0.544 um M6 straps in every
+30 um (about 40% of M6). Run c3-grid gives the estimate on the placed design as 2.71% on VDD and 1.57% on VSS, with
 the timer's default activity. The sign-off figure of the final grid, with the workload's activity and
 the feed points, is 2.04% on VDD and 1.47% on VSS.
 
