@@ -225,6 +225,10 @@ module quena_rcs_tb;
   int kcycle_window = 0;
   int kcycle_grants = 0;
   int fp_peak = 0;
+  int spacing_port = -1;
+  int spacing_class = 0;
+  int unsigned spacing_due = 0;
+  int spacing_checked = 0;
 
   // stimulus
   int fp_rate = 0;
@@ -595,6 +599,10 @@ module quena_rcs_tb;
       fail($sformatf("port %0d class %0d granted at output edges %0d and %0d, less than four cycles apart", p, c,
                      last_grant_edge[p][c], out_edge));
     last_grant_edge[p][c] = out_edge;
+    if (p == spacing_port && c == spacing_class) begin
+      if (spacing_due != 0) spacing_checked++;
+      spacing_due = backlog_stored(p, c, out_edge) ? out_edge + 4 : 0;
+    end
     if (forbid_class[p][c])
       fail($sformatf("port %0d class %0d granted although it can neither conform nor take excess slots", p, c));
     conforming = 1'b0;
@@ -638,6 +646,22 @@ module quena_rcs_tb;
     port_last_out[p] = out_edge;
     count_port_grants[p]++;
     total_rc_grants++;
+  endfunction
+
+  // A descriptor accepted this many cycles before an output edge has left the port's skid by the grant's
+  // decision, so it is held in the region.
+  localparam int STORED_AFTER = 12;
+
+  function automatic bit backlog_stored(input int port, input int class_index, input int unsigned out_edge);
+    for (int k = 0; k < rc_queue[port][class_index].size(); k++)
+      if (rc_queue[port][class_index][k].accept_edge + STORED_AFTER <= out_edge) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string slot_owner();
+    if (!ms_valid) return "no one";
+    if (!ms_recirc) return "the front panel";
+    return $sformatf("port %0d class %0d", ms_port, ms_class);
   endfunction
 
   function automatic void rr_restart();
@@ -708,6 +732,9 @@ module quena_rcs_tb;
         if (!core_low && edge_count >= core_rise_edge + 1) count_idle_high++;
         if (!core_low && edge_count >= core_rise_edge + 12) count_idle_low++;
       end
+      if (spacing_due != 0 && out_edge == spacing_due && !quiet)
+        fail($sformatf("port %0d class %0d, conforming with a backlog, was not granted at output edge %0d, four cycles after its last grant: the slot went to %s",
+                       spacing_port, spacing_class, out_edge, slot_owner()));
       if (kcycle_window > 0) kcycle_window--;
 
       if (quiet && !core_flushed) begin
@@ -1594,6 +1621,39 @@ module quena_rcs_tb;
     end
     set_excess(8'h00);
 
+    // backlogged class behind a leaving excess head
+    set_excess(8'hFF);
+    while (outstanding() > 0) cycles(50);
+    set_excess(8'h00);
+    set_bucket(6, 80, 16'hFFFF, 255, 1'b1);
+    set_bucket(class_bucket(6, 1), 80, 16'hFFFF, 255, 1'b1);
+    apb_write(bucket_addr(class_bucket(6, 0)), 32'd0);
+    apb_write(bucket_addr(class_bucket(6, 2)), 32'd0);
+    cycles(200);
+
+    // Classes 0 and 2 in turn get two descriptors around a class 1 grant, at every phase and gap, so that
+    // one of them is granted just before class 1 while its next descriptor arrives.
+    spacing_port = 6;
+    spacing_class = 1;
+    spacing_checked = 0;
+    for (int trial = 0; trial < 64; trial++) begin
+      int other;
+      other = trial < 32 ? 0 : 2;
+      for (int k = 0; k < 12; k++) push_offer(6, 1, 0);
+      cycles(24);
+      do @(negedge clk); while (!(ms_valid && ms_recirc && ms_port == 3'd6 && ms_class == 3'd1));
+      push_offer(6, other, edge_count + trial % 4);
+      push_offer(6, other, edge_count + trial % 4 + 1 + trial / 4 % 8);
+      cycles(24);
+    end
+    while (outstanding() > 0) cycles(10);
+    spacing_port = -1;
+    spacing_due = 0;
+    $display("INFO traffic: port 6 class 1 granted again four cycles after each of %0d grants with a backlog", spacing_checked);
+    if (spacing_checked < 400) fail($sformatf("bench: only %0d grants of port 6 class 1 with a backlog", spacing_checked));
+    apb_write(bucket_addr(class_bucket(6, 0)), 32'd1);
+    apb_write(bucket_addr(class_bucket(6, 2)), 32'd1);
+
     // front-panel bypass while the last buffer entry is read
     set_bucket(0, 80, 16'hFFFF, 255, 1'b1);
     set_bucket(class_bucket(0, 0), 80, 16'hFFFF, 255, 1'b1);
@@ -1896,7 +1956,7 @@ module quena_rcs_tb;
 
   task automatic test_apb_reset();
     int marked;
-    watchdog_limit = 200000;
+    watchdog_limit = 150000;
     configure_standard();
     for (int b = 8; b < BUCKETS; b++) apb_write(interval_addr(b), 32'(80 + 3 * b));
     for (int b = 8; b < 16; b++) apb_write(quantum_addr(b), 32'h0040 + 32'(b));
@@ -2148,7 +2208,7 @@ module quena_rcs_tb;
     bit error;
     int unsigned shown_four;
     int unsigned shown_five;
-    watchdog_limit = 200000;
+    watchdog_limit = 150000;
 
     // disable and enable within one interval in traffic
     set_bucket(1, 80, 16'h0800, 9, 1'b1);
@@ -2434,7 +2494,49 @@ module quena_rcs_tb;
     $display("INFO jitter: port 3 class 0 got %0d grants in 8000 cycles, 1400 expected", grants);
     if (grants < 1370 || grants > 1442)
       fail($sformatf("port 3 class 0 got %0d grants in 8000 cycles at Q 14 and I 80, expected 1370 to 1442", grants));
+
+    // Port 5 class 1 at one token in four cycles falls behind for good whenever a re-grant comes late.
+    // Classes 0 and 2 of the port take excess slots beside it. Depths are the least that lose no late refill.
+    fp_backlog = 1'b0;
+    for (int p = 0; p < 8; p++)
+      for (int c = 0; c < CLASSES; c++) class_fill[p][c] = 0;
+    while (outstanding() > 0) cycles(50);
+    for (int b = 0; b < BUCKETS; b++) apb_write(bucket_addr(b), 32'd0);
+    measure_reserved_rate(80, 38, 25, 20000);
+    measure_reserved_rate(148, 55, 46, 20000);
     finish_run();
+  endtask
+
+  task automatic measure_reserved_rate(input int interval, input int class_depth, input int port_depth, input int window);
+    int unsigned start;
+    int grants;
+    int reserved;
+    int allowance;
+
+    // port at the reservation limit
+    set_bucket(5, interval, 2997 * 256 * interval / 10000, port_depth, 1'b1);
+    set_bucket(class_bucket(5, 1), interval, 64 * interval, class_depth, 1'b1);
+    class_fill[5][1] = 40;
+    class_rate[5][0] = 2000;
+    class_rate[5][2] = 2000;
+    fp_rate = 1000;
+    cycles(2000);
+    @(negedge clk);
+    start = rc_delivered[5][1];
+    cycles(window);
+    grants = int'(rc_delivered[5][1] - start);
+
+    // A refill can land CLASS_LAG cycles late and the window can open just after one, so the class can fall
+    // CLASS_LAG / 4 + Q grants behind. Three more cover the grant spacing at the window's ends.
+    reserved = window / 4;
+    allowance = CLASS_LAG / 4 + interval / 4 + 3;
+    $display("INFO jitter: port 5 class 1 got %0d grants in %0d cycles at Q %0d and I %0d, %0d reserved",
+             grants, window, interval / 4, interval, reserved);
+    if (grants < reserved - allowance || grants > reserved + 1)
+      fail($sformatf("port 5 class 1 got %0d grants in %0d cycles at Q %0d and I %0d, expected %0d to %0d",
+                     grants, window, interval / 4, interval, reserved - allowance, reserved + 1));
+    stop_traffic();
+    while (outstanding() > 0) cycles(50);
   endtask
 
   task automatic test_registers();
