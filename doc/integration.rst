@@ -217,26 +217,31 @@ with nothing changed it stopped on pin access (``runs/2026-12-23-eco-kept-wires.
 wire is routed again from the kept global routes. The cells, their places, the pins and the outline
 stay as they were, which is what a metal-only change needs, while every routing layer changes.
 
-A later metal-only fix starts from the final database of release 1.1. The repository holds no database,
+A later metal-only fix starts from the final database of the release. The repository holds no database,
 so the fix rebuilds it: a clean checkout of the release commit, ``make final NUM_CORES=8`` on an empty
 ``build/``, and ``make layout-digest``, whose line for ``eco/6_final`` must equal the release record's
 (placement, order and route digests). The hand-off's ``quena_rcs.odb`` of a release build serves too
 where it was kept, checked by its sha256 in the record of the run that wrote it. Two builds' databases
-differ in the build folder's path that they store, so a rebuilt one is checked by its digest line. The fix then, in a script of its own on
-that database:
+differ in the build folder's path that they store, so a rebuilt one is checked by its digest line. The
+fix then, in scripts of its own on that database:
 
-1. takes the spare cells' pins it needs off their island's tie net and onto the nets of the fix, and
+1. stops unless the database's digests equal the release record's;
+2. takes the spare cells' pins it needs off their island's tie net and onto the nets of the fix, and
    connects a spare flip-flop's clock pin to a leaf net of its domain near the island;
-2. runs ``global_route -start_incremental``, removes the wires of every net whose pins changed
-   (``odb::dbWire_destroy``), ``global_route -end_incremental`` and ``detailed_route``, then fill and
-   ``global_connect``;
-3. writes the result as the ``6_1_fill.odb`` of a flow variant of its own and runs ``do-6_report`` and
-   ``do-gds`` there.
+3. routes the changed nets in a scratch session read from the patched DEF, with every other net made
+   special and its shapes held, on M2 to M4, and splices their wiring into the patched DEF, since the
+   detailed router does not hold the other wires of a routed database;
+4. reads the spliced DEF into the ``6_1_fill.odb`` of a flow variant of its own and runs ``do-6_report``
+   and ``do-gds`` there.
 
-It is judged by sign-off's ``frozen`` check in a configuration that includes ``signoff/quena_rcs.toml``
-and names the release's final database as its ``[frozen]`` start, with placement, pins and outline kept,
-as ``signoff/quena_rcs_eco.toml`` does for the flow's own ECO against the routed base (``make
-eco-frozen``). A spare that the fix uses keeps its place, so no ``except`` entry is needed for it; a cell
+The scripts of the trial that built release 1.2's register change this way on the release 1.1 layout
+(``eco/``, run at commit da8d228, ``runs/2026-12-24-r12-patch-trial.rst``) follow these steps.
+
+It is judged by sign-off's ``frozen`` check in a configuration that includes the specification's limits
+and ``signoff/quena_rcs_common.toml`` and gives its own design file and files, since included files cannot
+override one another. Its ``[frozen]`` table names the release's final database as the start, with the
+base layers, pins, pin order and outline kept and M5 to M7 and V4 to V6 held, as
+``signoff/quena_rcs_r12.toml`` of the trial does. A spare that the fix uses keeps its place, so no ``except`` entry is needed for it; a cell
 added or removed would need one with its reason.
 
 Hand-off views
@@ -293,7 +298,7 @@ Rebuilding the block
 ``make signoff`` rebuilds every stage from a clean checkout. Release 1.0's layout follows the database's
 order of free slots, which global placement leaves dependent on the machine while the placement itself
 is equal (``runs/2026-12-23-database-order.rst``), so it is rebuilt from its own commit (00f4759), and a
-rebuild on another machine can route differently. The flow of release 1.1 puts the free slots in order
+rebuild on another machine can route differently. The flow puts the free slots in order
 before and after global placement and before the tree, so that the layout follows only the inputs
 (``runs/2026-12-23-slot-order.rst``). Two clean-checkout builds and a build whose free slots were
 shuffled before global placement gave the same digests at every stage through the ECO's final database

@@ -174,9 +174,8 @@ A recirculated descriptor is given as:
   and the descriptor was granted as an excess request, and 0 for a conforming grant,
 * ``ms_recirc`` 1, ``ms_port`` the port, ``ms_class`` the class.
 
-A front-panel descriptor is never marked, since its ``ms_desc[64]`` is the accepted bit. With
-``MARK_EXCESS`` clear, release 1.2 drives every output exactly as release 1.1 does in every cycle, and
-only the read data of ``INFO`` differs. The match stage can use the mark to drop excess passes first when
+A front-panel descriptor is never marked, since its ``ms_desc[64]`` is the accepted bit, and with
+``MARK_EXCESS`` clear no descriptor is marked. The match stage can use the mark to drop excess passes first when
 it is congested.
 
 In a cycle with ``ms_valid`` low (an idle slot), ``ms_desc``, ``ms_recirc``, ``ms_port`` and

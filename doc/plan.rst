@@ -496,8 +496,9 @@ dont_touch register stops the tree builder. No repair reaches them, since their 
 their outputs are open. The spares are in no scan chain, and the floorplan check counts them apart from
 the functional registers.
 
-Release 1.2 drew on two islands: island 32 beside the ``EXCESS_ENABLE`` bits, and island 3 beside
-``ms_desc[64]`` (``runs/2026-12-24-r12-patch-trial.rst``). The islands placed for the output registers
+A trial of release 1.2's register change as a metal-only change of the release 1.1 layout drew on two
+islands: island 32 beside the ``EXCESS_ENABLE`` bits, and island 3 beside ``ms_desc[64]``
+(``runs/2026-12-24-r12-patch-trial.rst``). The islands placed for the output registers
 stand at the centroid of ``fp_desc`` and ``ms_desc``, but the upper half of ``ms_desc`` is placed on the
 west side beside ``fp_desc``, about 125 um from them, so a fix at the match-stage output draws on grid
 islands. This is a weakness of the spare plan: the next base should place output-register islands by the
