@@ -227,7 +227,8 @@ the routed wires) was reviewed in the same way before the flow was changed.
        special and its shapes held, and their wiring is spliced into the patched DEF (``eco/route.py``).
      - ``[frozen]`` of ``signoff/quena_rcs_r12.toml`` with ``layers`` held and at most 60 nets
        rerouted: PASS, 19 nets rerouted, 0 cells changed, on the spliced database of a hand run
-       (``2026-12-24-r12-patch-trial``)
+       (``2026-12-24-r12-patch-trial``). Release 1.2 was then laid out from its RTL
+       (``2026-12-25-release-1.2``)
    * - R20
      - Layers chosen after the route hold nothing, and a full re-route is a new layout.
      - serious
@@ -251,12 +252,13 @@ the routed wires) was reviewed in the same way before the flow was changed.
      - serious
      - The term sits inside the ready reset in the RTL. In the patch it is taken from the D net of
        ``ms_recirc``, which the ready reset already holds low.
-     - a bench run with a core reset one cycle after an excess grant, and ``equiv`` against the patched
-       synthesis; neither run yet
+     - the core_reset run resets the core one to three cycles after a marked excess grant, and the
+       release 1.2 sign-off's ``equiv`` and ``rtl`` (``2026-12-25-release-1.2``)
    * - R23
      - One scan chain record cannot serve both releases: the new register lengthens its chain and
        changes its inversion.
      - serious
      - The patch writes release 1.2's chain record beside its results, and release 1.1's stays as it is.
        The register joins a 633-register chain between two registers of its own leaf clock net.
-     - the scan shift simulation of both releases; release 1.2's not run yet
+     - release 1.2 was laid out from its RTL, so its chains are stitched and recorded by the flow and
+       checked by its own scan shift simulation (``2026-12-25-release-1.2``)

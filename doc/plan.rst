@@ -287,8 +287,8 @@ trees are built to the same insertion delay.
    * - Macro read, clock to flip-flop
      - 1141 ps less the read access (218 ps typical, 240 ps with the 10% derate of a typical-only view)
 
-Every input and output is registered inside the block, and the input and output registers lie within
-20 um of their pins.
+Every input and output is registered inside the block. Where the registers stand is given under
+Floorplan, and timing is signed off as placed.
 
 Size
 ----
@@ -386,9 +386,13 @@ two macros. The eight queue macros fill the north edge, and each channel takes w
 only the input registers, ready flip-flops and skids of its two ports, about 190 um2 of cells at 36% of its
 area in the placed run, and its rows keep their taps. The heads and launch registers of each pair lie in a
 band 15 um tall directly south of it, which the floorplan script reserves and the placement check
-measures. The arbiter, the shaper and the front-panel prefetch form one cluster at the centre, the output
-select and ``ms_*`` registers stand against the middle of the east edge, and input and output registers
-lie within 20 um of their pins. Signals cross the macros on M5 to M7.
+measures. The arbiter, the shaper and the front-panel prefetch form one cluster at the centre. Placement puts the
+output select and the ``ms_*`` registers between that cluster and the front-panel path, at x = 28.6 to
+111.7 um, so they stand 86 to 159 um (median 137 um) of Manhattan distance from their pins on the east
+edge. The front-panel input registers lie a median of 10 um from their pins (115 of 128 within 20 um,
+the farthest 51 um), the recirculation input registers a median of 28 um from theirs (the farthest
+79 um), and the APB registers within 16 um, in the final layout of release 1.2 (run
+``2026-12-25-release-1.2``). Signals cross the macros on M5 to M7.
 
 Clock tree
 ----------
