@@ -105,11 +105,14 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
 
   # The chain's head is the net that fed its first scan input, after the
-  # port buffer, and its tail is the port buffer's input, or the port.
+  # port buffer, and its tail is the port buffer's input, or the port. The
+  # walk back from the port stops at a net with other loads, since repair can
+  # put one buffer on both the last register's functional loads and the port,
+  # and moving that buffer's input would move those loads too.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tail $scan_out
   set net [$scan_out getNet]
-  while {[is_buffer [driver $net]]} {
+  while {[is_buffer [driver $net]] && [loads $net] == 1} {
     set tail [[driver $net] findITerm A]
     set net [$tail getNet]
   }
