@@ -4,8 +4,8 @@ Quena-RCS integration notes
 Quena-RCS is placed once in each of the sixteen pipelines, between the parser, the traffic manager and the
 match stage. These notes give what the pipeline assembly must provide and what it receives. Ports and
 registers are specified in the interface document, and the design's sizes and margins in the plan. Unless
-a figure names another run, it comes from the sign-off of release 1.1 under the release bars, on the
-layout built from a clean checkout of the release commit (``runs/2026-12-24-release-1.1-second.rst``).
+a figure names another run, it comes from the sign-off of release 1.2 under the release bars
+(``runs/2026-12-25-release-1.2.rst``).
 
 Clocks and resets
 -----------------
@@ -46,13 +46,13 @@ included, is:
      - Insertion delay at SS
      - Mean at the registers, SS / FF
    * - ``clk``
-     - 9,524 registers and 18 macro clock pins
-     - 247.2 to 304.3 ps (macro pins 257.5 to 278.2 ps)
-     - 260.2 / 171.7 ps
+     - 9,525 registers and 18 macro clock pins
+     - 233.6 to 302.4 ps (macro pins 233.6 to 246.1 ps)
+     - 250.9 / 165.8 ps
    * - ``pclk``
      - 72 registers
-     - 68.4 to 71.1 ps
-     - 65.0 / 40.2 ps
+     - 64.8 to 67.9 ps
+     - 61.9 / 38.7 ps
 
 The parser's and the match stage's trees are built to the same insertion delay, at most 350 ps at SS, so
 that the ports' budgets hold across the boundary. The chip's ``clk`` tree must reach this block's pin at the
@@ -112,21 +112,21 @@ hand-off constraints in OpenSTA alone and compares the result with sign-off:
      - Setup, hand-off / sign-off
      - Hold, hand-off / sign-off
    * - ``func``, SS
-     - +35.08 / +35.08 ps
-     - +22.90 / +22.90 ps
+     - +40.25 / +40.25 ps
+     - +27.65 / +27.65 ps
    * - ``func``, FF
-     - +275.12 / +275.84 ps
-     - +3.66 / +3.66 ps
+     - +277.20 / +277.12 ps
+     - +6.30 / +6.30 ps
    * - ``shift``, SS
-     - +866.77 / +866.77 ps
-     - +22.90 / +22.90 ps
+     - +841.57 / +841.57 ps
+     - +23.97 / +23.80 ps
    * - ``shift``, FF
-     - +1,016.90 / +1,016.90 ps
-     - +3.66 / +3.66 ps
+     - +999.58 / +999.58 ps
+     - +6.30 / +6.30 ps
 
 The two agree within 2 ps. They read the same parasitics and differ only in the reference register,
 since sign-off picks the one nearest the mean at each corner alone, and registers with the same mean
-differ a little in their early and late arrivals, which gave the 0.72 ps in ``func`` setup at FF.
+differ a little in their early and late arrivals, which gave the 0.17 ps in ``shift`` hold at SS.
 
 Shaper configuration
 --------------------
@@ -160,11 +160,11 @@ lands on the middle strap of a bundle of seven 0.544 um M7 straps at a 0.8 um pi
 have M5 straps of 0.312 um over their M4 supply pins. No layer above M7 is used.
 
 The static drop of this block alone, with ideal supplies at the feed points and the workload's
-activity, is 2.04% (12.9 mV) on VDD and 1.47% (9.2 mV) on VSS, against 3% of 0.63 V for each rail. The chip's
+activity, is 2.05% (12.9 mV) on VDD and 1.54% (9.7 mV) on VSS, against 3% of 0.63 V for each rail. The chip's
 redistribution must therefore hold its own drop to the feed points within what the chip's budget leaves
 after this block's share. These figures are estimates, because the SRAM macros' power is taken as
 2.0 mW for each ``fakeram_256x64`` and 1.2 mW for each regfile, as the macros have no characterized
-power. The power on the workload is 116.1 mW (estimate).
+power. The power on the workload is 115.8 mW (estimate).
 
 Test
 ----
@@ -300,9 +300,11 @@ order of free slots, which global placement leaves dependent on the machine whil
 is equal (``runs/2026-12-23-database-order.rst``), so it is rebuilt from its own commit (00f4759), and a
 rebuild on another machine can route differently. The flow puts the free slots in order
 before and after global placement and before the tree, so that the layout follows only the inputs
-(``runs/2026-12-23-slot-order.rst``). Two clean-checkout builds and a build whose free slots were
-shuffled before global placement gave the same digests at every stage through the ECO's final database
-(``runs/2026-12-23-release-1.1.rst``, ``runs/2026-12-24-release-1.1-second.rst``), all on one machine.
+(``runs/2026-12-23-slot-order.rst``). For release 1.1, two clean-checkout builds and a build whose free
+slots were shuffled before global placement gave the same digests at every stage through the ECO's
+final database (``runs/2026-12-23-release-1.1.rst``, ``runs/2026-12-24-release-1.1-second.rst``), all on
+one machine. Release 1.2 has been built once, and its record gives its digests
+(``runs/2026-12-25-release-1.2.rst``).
 A rebuild is compared with the signed-off layout in two ways.
 ``make layout-digest`` prints, for each saved stage, a placement digest and digests of the database
 order, the free slots and the routes, to be compared with the release record's. Sign-off's ``rebuilt``
@@ -315,12 +317,11 @@ What sign-off did not check
 Sign-off ran every check in both modes at SS, TT and FF. These parts of the block were not checked, or
 only in part:
 
-- The kit's DRC deck runs on windows of the die that sign-off draws, 61 of 304 in a run. The first
-  release run of 1.1 and twenty draws (seeds 1 to 20) on the 1.1 layout covered 220 of the 304
-  windows with no violation, and the last ten draws added 14
-  (``runs/2026-12-24-release-1.1-second.rst``). The 84 windows never drawn lie mostly on the die's
-  edge or over SRAM macros, and 23 of them hold no signal wire. They were checked by the router alone,
-  which reported no violation.
+- The kit's DRC deck runs on windows of the die that sign-off draws, 61 of 304 in a run. The release
+  run of 1.2 and eight draws (seeds 1 to 8) on its layout covered 199 of the 304 windows with no
+  violation, and the last draw added 5 (``runs/2026-12-25-release-1.2.rst``). The 105 windows never
+  drawn lie mostly on the die's edge or over SRAM macros, and 26 of them hold no signal wire. They were
+  checked by the router alone, which reported no violation.
 - The SRAM macros have no drawn layout. DRC and LVS take them as their LEF pins, and their timing
   views are typical only, so timing, power and drop at the macros are estimates.
 - The kit has no LVS deck and no antenna rules. Sign-off traced the GDS's metal and vias to the cells'

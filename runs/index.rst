@@ -250,3 +250,23 @@ leaves out the macros (8,333 um2), and utilization counts cells, taps and macros
      - 0 (router, scratch session)
      - 8,335
      - 58.9%
+   * - :doc:`release 1.2, first build <2026-12-25-release-1.2>`
+     - fac5dbe
+     - clean-checkout build of release 1.2 through the ECO and hand-off views; the sign-off run with ``--record`` failed ``equiv`` and ``gatesim`` (the scan reorder had moved a functional buffer) and was stopped
+     - +37.6 (flow's report)
+     - 0
+     - n/a
+     - 0
+     - 0 (router)
+     - n/a
+     - n/a
+   * - :doc:`release 1.2 <2026-12-25-release-1.2>`
+     - 72f014e, 7b94940
+     - the same checkout from the tree on after the scan reorder mend; ``--record`` run, then ``make signoff`` under the release bars: SIGNOFF PASS, ``rebuilt`` 7 of 7, own checks, floorplan, views and hand-off timing passing
+     - +40.2
+     - 0
+     - +6.3
+     - 0
+     - 0 (router), 0 (deck, 199 of 304 windows over nine draws)
+     - 8,280
+     - 58.7%
