@@ -248,8 +248,8 @@ A descriptor accepted on port p is handled in arrival order:
 * otherwise it is queued behind the earlier descriptors of its class.
 
 A discarded descriptor never blocks another class or port. ``rc_ready[p]`` depends only on the skid of
-port p: it is low only while the skid holds descriptors that wait for the queue macro, which serves one
-access a cycle and gives a head reload priority over a queue write, or for a head register. Every grant of a port can cause a
+port p: it is low only while the skid holds descriptors that wait for the queue macro or for a head register.
+The macro serves one access a cycle and gives a head reload priority over a queue write. Every grant of a port can cause a
 reload, so a port that is granted in consecutive cycles can hold its queue writes back. While a port is
 granted at most once in two cycles and is offered descriptors at most once in two cycles, its
 ``rc_ready`` stays high.
