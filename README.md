@@ -55,7 +55,7 @@ figure below comes from that sign-off.
 | Spare cells | about 1% | 576 in 48 islands (1.0% of the placed cells) | `doc/spares.rst` (`make spare-table`) |
 | Die area (frozen outline) | at most 29,320 um2 | 29,319.7 um2 | same as the first row |
 | Cells | about 50,000 | 51,257 synthesized (C = 3), 58,032 placed, utilization 58.7% | same |
-| CI (`.ci/run`, clean clone, empty home) | about 20 minutes | not yet run on this tree; 19.3 min on the tree of the metal-only trial | CI of the landing |
+| CI (`.ci/run`, clean clone, empty home) | about 20 minutes | `make ci` passed 7 of 7 in 7.5 min in a clean clone of 6e77134 (not under `.ci/run` and an empty home) | that run |
 
 Timing and power rest on the SRAMs' typical-only Liberty views and fixed array power, so they are
 estimates. The outline is that of the RTL freeze: die 187.361 x 156.488 um (29,319.7 um2), core 185.166
