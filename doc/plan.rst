@@ -408,9 +408,8 @@ first, so that no scan link captures on a later clock than it launches on. Run c
 estimate of the insertion delay at SS as 272.7 to 335.1 ps to the registers and 289.1 to 304.0 ps to the
 macros, against the limit of 350 ps. On the extracted parasitics of the routed layout the latest sink is
 at 358.2 ps with LVT clock cells, so the tree's buffers and clock gates take the SLVT flavour. The
-latest sink is then at 308.9 ps on the sign-off parasitics (clean-checkout sign-off in ``runs/``), or
-310.0 ps in the same flow on the two later build machines, and 308.7 ps on the layout of release 1.0,
-and SLVT cells are 3.7% of the cells.
+latest sink then meets the limit on the sign-off parasitics, and the README's table of targets gives its
+delay and the share of SLVT cells.
 
 Legalisation after the tree can push a leaf buffer out of a narrow strip beside a macro: in the first
 build of the 1.1 flow (``runs/2026-12-23-spares.rst``) the gated leaf buffer of front-panel prefetch entry
@@ -433,8 +432,8 @@ the 15 um between a feed point and the middle of its span, more than the 18.9 mV
 for the whole rail, so the M7 straps were widened until the estimate held. The built grid has seven 0.544 um M7
 straps for each rail in every 30 um (about 25% of M7) and eleven pairs of 0.544 um M6 straps in every
 30 um (about 40% of M6). Run c3-grid gives the estimate on the placed design as 2.71% on VDD and 1.57% on VSS, with
-the timer's default activity. The sign-off figure of the final grid, with the workload's activity and
-the feed points, is 2.04% on VDD and 1.47% on VSS.
+the timer's default activity. The README's table of targets gives the sign-off figure of the final grid,
+with the workload's activity and the feed points.
 
 Scan
 ----
